@@ -1,0 +1,63 @@
+// Divide-by-two clock for the AXI4-Lite registers, with its phase and restart hold.
+module lsq_clock_divider (
+  input  logic clk,
+  input  logic core_rst,
+  input  logic s_axi_aresetn,
+  input  logic scan_en,
+  output logic axi_clk,
+  output logic phase,
+  output logic axi_hold_rst
+);
+
+  logic axi_released;       // s_axi_aresetn seen in clk
+  logic divider_stop;
+  logic gate_open;
+  logic hold_first_edge;
+
+  // AXI RESET IN CLK
+  // The port is a level here, and while axi_clk is stopped it may change at any clk edge.
+  lsq_sync u_aresetn_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (s_axi_aresetn),
+    .sync_out (axi_released)
+  );
+
+  assign divider_stop = core_rst & !axi_released;
+
+  // GATE ENABLE
+  // Written as a branch rather than an inversion so that a four-state simulation settles
+  // even when the two resets were never asserted together.
+  always_ff @(posedge clk) begin
+    if (divider_stop) begin
+      gate_open <= 1'b0;
+    end else if (gate_open) begin
+      gate_open <= 1'b0;
+    end else begin
+      gate_open <= 1'b1;
+    end
+  end
+
+  assign phase = gate_open;
+
+  lsq_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (gate_open),
+    .scan_en   (scan_en),
+    .gated_clk (axi_clk)
+  );
+
+  // RESTART HOLD
+  // Keeps the AXI registers in reset through the first two axi_clk edges after a stop, since
+  // they saw no edge while s_axi_aresetn was low if that reset is released first.
+  always_ff @(posedge clk) begin
+    if (divider_stop) begin
+      axi_hold_rst <= 1'b1;
+      hold_first_edge <= 1'b1;
+    end else if (gate_open) begin
+      axi_hold_rst <= hold_first_edge;
+      hold_first_edge <= 1'b0;
+    end
+  end
+
+endmodule
