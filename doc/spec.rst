@@ -1,0 +1,750 @@
+Harpenden-LSQ design specification
+==================================
+
+Harpenden-LSQ is the load-store queue of one out-of-order core. The server processor carries one per core,
+32 in all. The block sits between three load and two store address-generation pipes on the west and the L1
+data cache on the east, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C). We build it as one flat level with the top
+module ``lsq``, about 50,000 placed cells and eight 64x64 two-port register-file macros. At that size the
+flat flow runs in reasonable time, so no partition is hardened.
+
+Store addresses and data sit in the macros, in an even and an odd bank by queue-index parity, with one copy
+for forwarding and one for draining. A flop CAM holds each store's hashed partial address and byte mask, and
+a second flop CAM of 96 entries holds the executed loads for the ordering check. A counting signature of
+four partitions of 64 saturating counters tracks the store addresses in flight. A load whose counters show
+no store skips the search. The others share one search port, verify the full address from a macro, and get
+forwarded bytes, no-forward or replay.
+
+The filter may report a conflict that is not there, which costs a search, but it must never miss one. Bloom
+filters used for conflict detection have exactly this property ("A High-Performance Cache Based on Bloom
+Filter for Transactional Memory", section 2), and the counting rules of the interface specification (section
+Signature) keep it while stores leave. An ordering conflict is resolved as in the hardware transactional
+memories surveyed in "Design of a Multi-core Processor Architecture Supporting Transactional Memory"
+(chapter 2, section 2.2): the conflicting work is rolled back, here by squashing the named load and every
+younger one.
+
+What the ports and registers do is fixed by the interface specification, which holds wherever the two
+documents differ.
+
+Store-queue depth
+-----------------
+
+The store queue holds ``SQ_DEPTH`` entries. It is planned at 96 and set after the first synthesis to the
+even value from 64 to 128 that brings the placed cells nearest 50,000, weighed against the filter's search
+demand (section Filter false positives). The value must be even so that consecutive tags always alternate
+banks across the wrap. The load-ordering CAM has 96 entries whatever the depth.
+
+Units
+-----
+
+Every module is in a file of its own, and every name starts with ``lsq_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Module
+     - Instances in ``lsq``
+     - Job
+   * - ``lsq``
+     -
+     - Ports, input and output registers, the rst register, instances.
+   * - ``lsq_hash``
+     - as many as the pipes need
+     - Permutation of the granule address and four modulo-63 reductions.
+   * - ``lsq_signature``
+     - ``u_signature``
+     - Four partitions of 64 saturating 4-bit counters. Two inserts, two removals and three lookups a
+       cycle, and the empty clear.
+   * - ``lsq_store_cam``
+     - ``u_store_cam``
+     - Per-entry hash, mask, valid, data-valid, counted and pending bits. Search compare and
+       youngest-older select. Removal select per bank.
+   * - ``lsq_search``
+     - ``u_search``
+     - Search queue and admission (which tracks the LQ head), macro read, full compare, byte merge,
+       result format.
+   * - ``lsq_load_cam``
+     - ``u_load_cam``
+     - 96-entry load-ordering CAM, two store checks a cycle, oldest-younger select, squash.
+   * - ``lsq_drain``
+     - ``u_drain``
+     - Commit pointer, two drains a cycle to the cache, release delay.
+   * - ``lsq_sram_64x64``
+     - ``u_addr_fwd_even``, ``u_addr_fwd_odd``, ``u_data_fwd_even``, ``u_data_fwd_odd``,
+       ``u_addr_drn_even``, ``u_addr_drn_odd``, ``u_data_drn_even``, ``u_data_drn_odd``
+     - Wrapper of ``fakeregfile_64x64`` (instance ``u_macro``) with the test-port multiplexer and a clock
+       gate per port.
+   * - ``lsq_mbist``
+     - ``u_mbist``
+     - March C- engine for all eight macros in parallel, at ``clk`` speed.
+   * - ``lsq_tap``
+     - ``u_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the memory-test instructions.
+   * - ``lsq_axi_regs``
+     - ``u_axi_regs``
+     - AXI4-Lite slave with control, status and event counters.
+   * - ``lsq_clock_divider``
+     - ``u_clock_divider``
+     - ``axi_clk`` from ``clk`` through its clock gate ``u_gate``, and ``s_axi_phase``.
+   * - ``lsq_clock_gate``, ``lsq_sync``, ``lsq_reset_sync``
+     - many
+     - Wrappers of the clock-gate cell, two-flop synchronisers and reset synchronisers.
+
+Hash
+----
+
+The hash follows the TBFilter of "A High-Performance Cache Based on Bloom Filter for Transactional Memory"
+(section 3.2): the address is permuted, cut into fields, and each field is reduced to a division remainder.
+The paper's comparison (section 4.2) shows that the remainder mapping spreads addresses more evenly than
+plain bit selection, which lowers the false-positive rate.
+
+We apply it to the 45-bit granule address. Bit *j* of the permuted address is granule bit (7 *j*) mod 45.
+Since 7 and 45 are coprime this is a permutation, and granule bits 0 to 3 land in four different fields. The
+fields are bits [11:0] (12 bits), [22:12], [33:23] and [44:34] (11 bits each). Each field is reduced modulo
+63 by one end-around-carry addition of its low 6-bit digit and its high digit. We skip the final
+normalisation, so a zero residue appears as 0 or 63 and all 64 counters of a partition are in use.
+
+The four 6-bit indices form the 24-bit hashed partial address, which both CAMs hold. Index *k* selects the
+counter of partition *k*, and the stored bits drive the removals. The function is ``signature_hash`` in
+``lsq_pkg``.
+
+Filter false positives
+----------------------
+
+A load that overlaps no in-flight store still gets a positive check when each of its four counters is
+non-zero through other stores. With *n* distinct granules counted, and the four indices taken as independent
+and uniform over 64 counters, a partition's counter for such a load is non-zero with probability :math:`p =
+1-(1-1/64)^{n}`, and the check is positive with probability :math:`p^{4}`. With three loads a cycle, the
+search demand of a stream of such loads is three times the positive rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Granules counted
+     - Counter non-zero
+     - Check positive
+     - Searches a cycle
+   * - 64
+     - 0.635
+     - 0.163
+     - 0.49
+   * - 96
+     - 0.779
+     - 0.369
+     - 1.11
+   * - 128
+     - 0.867
+     - 0.564
+     - 1.69
+
+At the planned depth of 96, with the queue full of distinct granules, non-aliasing loads alone ask for 1.11
+searches a cycle from a port that serves one. The search queue then fills and the excess gets REPLAY, which
+the core sends again. At 64 entries the demand is under half the port. The end-around carry leaves 63
+residues rather than 64, which raises the rates slightly (0.379 positive at 96). The ``random`` run measures
+the clear rate and the replays. The filter structure is fixed by the requirements, so this rate weighs only
+on the choice of ``SQ_DEPTH``. The workload's search goal is measured on an aliasing stream in which every
+load searches.
+
+Pipeline
+--------
+
+The cycle-by-cycle behaviour at the ports is in the interface specification (sections Load pipe and Store
+pipes). Here each stage is placed in its unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Load pipe (three)
+     - Store-address pipe (two, pipe *b* = bank *b*)
+   * - 0
+     - Input registers and ``lsq_hash`` by the west edge.
+     - Input registers and ``lsq_hash`` by the west edge.
+   * - 1
+     - ``u_signature`` lookup, ``u_load_cam`` write, admission in ``u_search``. The check goes to the
+       ``fwd_chk`` output flops.
+     - ``u_signature`` insert, ``u_store_cam`` write, both address copies written.
+   * - 2
+     - ``u_store_cam`` compare.
+     - ``u_load_cam`` compare.
+   * - 3
+     - ``u_store_cam`` youngest-older select, data-valid sample.
+     - ``u_load_cam`` oldest-younger select.
+   * - 4
+     - ``u_search`` drives the read row of one bank's forwarding copies.
+     - Older of the two candidates into the ``fwd_squash`` flops.
+   * - 5
+     - Macro read, full compare and containment in ``u_search``.
+     -
+   * - 6
+     - Byte merge and status into the ``fwd_*`` output flops.
+     -
+
+``std`` has only cycles 0 and 1: input registers, then the write of both data copies of its bank. The drain
+in ``u_drain`` reads committed entries from the drain copies, two a cycle, into its output registers, and
+runs a delay of ``RELEASE_DELAY`` (12) cycles from each transfer to the release.
+
+Memories
+--------
+
+Eight ``fakeregfile_64x64`` macros hold the store queue. Each is 8.36 x 28 um, with one write and one read
+port, all pins on its west edge on M4, and a typical Liberty view only. Every figure that rests on that view
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Macro
+     - Written by
+     - Read by
+     - Word
+   * - Address, forwarding
+     - ``sta`` cycle 1
+     - Search cycle 4
+     - [52:45] mask, [44:0] granule address
+   * - Address, drain
+     - ``sta`` cycle 1
+     - Drain
+     - As above
+   * - Data, forwarding
+     - ``std`` cycle 1
+     - Search cycle 4
+     - 64-bit store data
+   * - Data, drain
+     - ``std`` cycle 1
+     - Drain
+     - As above
+
+Each kind and copy exists for the even and the odd bank. Entry *i* is row *i*/2 of bank *i* mod 2, so 64
+rows hold up to 128 entries. Bits [63:53] of the address word are unused. Because consecutive tags alternate
+banks, each store pipe writes only its own bank and the two drain lanes always read one even and one odd
+entry, so no macro port is asked for twice in a cycle. The search reads the two forwarding copies of one
+bank.
+
+The wrapper ``lsq_sram_64x64`` gates the write clock with the write enable and the read clock with the read
+enable, and multiplexes the memory-test port in front of the macro. Read data is valid in the cycle after
+the read enable. Write masks are tied to all ones. The kit's Verilog model has the wrong ports, so we keep
+our own behavioural model, written from the LEF's pin names, for simulation only. In it, a read of the row
+written at the same edge returns the old contents.
+
+The Liberty view gives 218 ps clock-to-output and 50 ps setup and hold, and sign-off adds a 10% derate (240
+ps and 55 ps). Each macro has 78 driven inputs (write enable, 6 write-address bits, 64 data bits, read
+enable and 6 read-address bits), 624 in all. With the macro clock pins balanced to the flops, these inputs
+meet the 55 ps hold through buffers in the pin channels, and the buffers count in the cell and area budgets.
+
+The Liberty view also charges 1.345 pJ on each clock edge, about 4.4 mW a macro in the peak stream, which
+sign-off would add to the 2.0 mW per macro that the requirements take. The flow and sign-off therefore read
+a run-time copy of the view with its internal power removed, made by a committed script, and the sign-off
+configuration supplies the 2.0 mW.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 36
+
+   * - Clock
+     - Source
+     - Period
+     - Limits
+   * - ``clk``
+     - Port ``clk``, south-west corner
+     - 1.111 ns ``func``, 10 ns ``shift``
+     - Insertion at most 350 ps, skew at most 80 ps
+   * - ``axi_clk``
+     - ``u_clock_divider/u_gate/u_icg``, enabled every other cycle
+     - 2.222 ns
+     - Generated divide-by-2 clock on the gate output, insertion at most 420 ps
+   * - ``tap_tck``
+     - Port ``tap_tck``
+     - 20 ns
+     - Asynchronous to ``clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps for every clock at both corners. ``axi_clk`` passes
+every other ``clk`` pulse, so its rising edges coincide with every other rising edge of ``clk`` and it is
+high for half a ``clk`` period. The AXI side is synchronous, so paths between ``clk`` and ``axi_clk`` are
+timed normally, with one ``clk`` period in each direction. ``s_axi_phase`` gives the divided clock's phase
+at the boundary, as the requirements ask for a port on a divided clock.
+
+Clock gates are instances of ``lsq_clock_gate``, which holds an ``ICGx1_ASAP7_75t_R`` named ``u_icg`` (pins
+``CLK``, ``ENA``, ``SE``, ``GCLK``) with ``SE`` on ``scan_en``. They gate CAM entry groups, counter
+partitions, macro ports, the AXI registers and the memory-test engine. Every functional enable includes its
+domain's reset, so that each gated flop sees a clock edge while in reset.
+
+Resets
+~~~~~~
+
+Scanned flops use synchronous reset, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` and
+``s_axi_aresetn`` both come from the core's reset controller with input budgets. The core logic is reset
+from the rst register, and the AXI registers from ``s_axi_aresetn`` or from the divider's hold after a
+restart. The divider is never stopped or sped up by one domain's reset alone, since a divider held by
+``rst_n`` would either stop ``axi_clk`` or pass every ``clk`` edge to registers timed for 2.222 ns.
+
+The TAP's flops are ``DFFASRHQN`` cells, kept out of the scan chains and cleared directly by ``tap_trst_n``.
+Their release is not synchronised, so that no TMS bit after the release is lost, and TMS held high across
+the release keeps it safe. The memory-test engine and its synchronisers take their reset from ``tap_trst_n``
+through ``lsq_reset_sync``, asserted at once and released on ``clk``.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - Memory-test start request
+     - ``tap_tck`` to ``clk``
+     - Two-flop synchroniser (``lsq_sync``).
+   * - Memory-test status
+     - ``clk`` to ``tap_tck``
+     - Held data, qualified by synchronised ``DONE`` and ``BUSY``.
+   * - ``s_axi_aresetn`` to the divider
+     - ``axi_clk`` to ``clk``
+     - Two-flop synchroniser. ``axi_clk`` may be stopped when it changes.
+   * - ``tap_trst_n`` to the memory-test engine
+     - Port to ``clk``
+     - ``lsq_reset_sync``.
+   * - ``tap_trst_n`` to the TAP
+     - Port to ``tap_tck`` flops
+     - Direct asynchronous clear. Safe because TMS is high at the release.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Case analysis
+     - Checked
+   * - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - Every functional path at SS and FF.
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - Scan chains at 100 MHz.
+
+Every flop except the TAP's is scanned. The flow's scan step swaps ``DFFHQN`` for ``SDFH`` by query and
+stitches 16 chains, balanced within one flop and ordered by placement. With the estimate of about 7,500
+scanned flops that is about 470 flops a chain. In the ``shift`` mode ``scan_en`` opens every clock gate, the
+divider's included, so every scanned flop shifts on ``clk``, and ``scan_mode`` makes the internal resets
+controllable by bypassing ``lsq_reset_sync``. The flow's own SDC leaves ``scan_en`` free, so that hold
+repair sees the shift paths that the case analysis of the sign-off modes would hide behind the clock gates.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 4:3 rectangle at 54% utilisation, counted on the routed design as cells, taps and macros
+over the core. Synthesis gives about 7,800 um2 of cells, and routing adds 8 to 24% for scan, the clock tree,
+repair and hold buffers. Taps add about 100 um2 and the macros 1,873 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Routing growth
+     - 8%
+     - 19%
+     - 24%
+   * - Routed cells (um2)
+     - 8,424
+     - 9,260
+     - 9,672
+   * - Cells, taps and macros (um2)
+     - 10,397
+     - 11,233
+     - 11,645
+   * - Core at 54% (um2)
+     - 19,250
+     - 20,800
+     - 21,570
+   * - 4:3 core (um)
+     - 160 x 120
+     - 167 x 125
+     - 170 x 127
+
+We plan on 20,800 um2, a core of 167 x 125 um. The floorplan step repeats this sum on the synthesised
+netlist, with the scan flops' extra area (0.073 um2 a flop, ``SDFHx1`` against ``DFFHQNx1``) added before
+the growth, so its first outline may differ from this estimate. The outline is fixed at RTL freeze from the
+routed area of the first full pass, because an outline sized from synthesis area would end near 59 to 62%
+once routing grows the cells.
+
+Placement
+~~~~~~~~~
+
+The data flow runs west to east. The input registers and hashes sit along the west edge, the signature in
+the centre-west, the store CAM and search select in the north centre, and the load CAM in the north-west.
+The macros lie in the north-east as a 2 x 4 array, with the forwarding copies in the north row and the drain
+copies below, and each bank's address and data copies side by side. They are mirrored (MY) so that their
+pins face east, toward the compare, merge and drain logic and the east-edge result pins, which sit below the
+array. The AXI registers, event counters, memory-test engine and TAP sit along the south. The TAP pins are
+on the north edge, which their 8 ns budgets allow.
+
+Every pin edge of a macro faces a standard-cell channel of about 10 um for pin access and hold buffers, and
+no pin edge faces another macro. A column of the array takes 8.36 um of macro, a 10 um channel and about 2
+um of placement halo, so a row is about 82 um wide, and the two rows are 56 um tall. The array takes about
+half of the core's width and 45% of its height.
+
+Pins
+~~~~
+
+We count pins against the core edges at the 48 nm pitch of M4 (west and east edges) and M5 (south and north
+edges), with pins at least two tracks apart. The east pins keep 5 um below the array, the south pins start
+10 um east of the clock pin's corner, and the north pins take the west half of their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 10 14 18 18
+
+   * - Edge
+     - Groups
+     - Pins
+     - Length (um)
+     - Per pin (um)
+     - Edge used at two tracks
+   * - West
+     - ``ld_*`` 210, ``sta_*`` 140, ``std_*`` 146
+     - 496
+     - 125
+     - 0.252 (5.3 tracks)
+     - 38%
+   * - East
+     - ``fwd_*`` 93, ``drn_*`` 237
+     - 330
+     - 64 below the array
+     - 0.194 (4.0 tracks)
+     - 50%
+   * - South
+     - ``clk``, ``rst_n``, ``cmt_*``, ``flush_*`` 25, ``s_axi_*`` 106
+     - 131
+     - 157
+     - 1.20
+     - 8%
+   * - North
+     - ``scan_*`` 34, ``tap_*`` 5
+     - 39
+     - 83
+     - 2.1
+     - 5%
+
+Every edge fits on one layer, and the east edge, the tightest, keeps about half of its length free. ``clk``
+enters at the south-west corner, where the core's spine taps it. A placed trunk on M5 to M7 carries it
+north-east to the mass of sinks before the tree builder takes the leaves. The macro clock pins are hung on
+the register tree after clock-tree synthesis, early enough to absorb their 55 ps hold.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 followpin rails, M5, M6
+and M7 straps, and wide M8 and M9 straps, fed from bumps on a 50 um pitch in a VDD and VSS checkerboard. The
+array's offset is chosen so that each rail has a bump within about 30 um of the macro array and of the CAMs,
+which needs 3 x 3 bumps for the estimated outline. The peak current lands under the CAMs and macros, where
+routing is densest, so the strap widths there are chosen from the drop map and the track budget together.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of the interface specification (section Ports) count from the mean clock arrival. Inside the
+block a path keeps the rest of the period less the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 40
+
+   * - Group
+     - Outside (ns)
+     - Inside (ps)
+     - Path inside
+   * - ``ld_*``, ``sta_*`` in
+     - 0.445
+     - 636
+     - Pin, hash, input register.
+   * - ``std_*``, ``drn_ready`` in
+     - 0.555
+     - 526
+     - Pin to the data register, or to the drain's hold and read enable.
+   * - ``cmt_*``, ``flush_*``, ``rst_n`` in
+     - 0.610
+     - 471
+     - Pin to a register. The flush range compare runs in the next cycle.
+   * - ``fwd_*`` out
+     - 0.500
+     - 581
+     - Output flop by the east edge to the pin.
+   * - ``drn_*``, ``cmt_release``, ``s_axi_phase`` out
+     - 0.445
+     - 636
+     - Output flop to the pin.
+   * - ``s_axi_*`` each way
+     - 1.110 of 2.222
+     - 1,082
+     - AXI flops along the south edge.
+   * - ``tap_tms``, ``tap_tdi`` in
+     - 8.0 of 20
+     - 11,970
+     - Long wire from the north edge to the TAP in the south.
+   * - ``tap_tdo`` out
+     - 8.0 of 20
+     - 1,970
+     - Launched on the falling edge, so only half a period remains before the output delay.
+   * - every port in ``shift``
+     - 4.0 of 10
+     - 5,970
+     - Chain ends by their pins.
+
+Every input also has a minimum delay of zero, so a port register clocked late against the mean needs its
+input path at least as long as that lateness plus the 10 ps hold uncertainty and its hold time. Hold repair
+adds those buffers.
+
+Cycle-0 hash
+~~~~~~~~~~~~
+
+A load or store address has 666 ps from the pin to its input register, and the hash lies in that path. We
+hold the port registers within 30 ps of the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1,111
+   * - Input delay of ``ld_*`` and ``sta_*``
+     - -445
+   * - Setup uncertainty
+     - -30
+   * - Capture register clocked early against the mean
+     - -30
+   * - Setup of ``SDFHx1`` at SS (Liberty, 40 to 80 ps slews)
+     - -45
+   * - Left for the pin wire, buffers and hash, with 5% derate
+     - 561
+
+The hash budget is therefore at most 550 ps, wire from the pin included, which leaves 11 ps. The permutation
+is wiring, and each reduction is a 6-bit addition followed by an increment by its carry. Sign-off setup from
+``ld_*`` and ``sta_*`` at SS checks it.
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The search reads one bank's forwarding copies. The read row is set up in cycle 4 and the data is compared in
+cycle 5. We take the full 80 ps skew between the macro clock pins and the flops on either side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Cycle 4, address (ps)
+     - Cycle 5, data (ps)
+   * - Period
+     - 1,111
+     - 1,111
+   * - Setup uncertainty
+     - -30
+     - -30
+   * - Skew between macro and flops
+     - -80
+     - -80
+   * - Macro setup with 10% derate
+     - -55
+     -
+   * - Macro clock-to-output with 10% derate
+     -
+     - -240
+   * - Setup of the capture flop
+     -
+     - -45
+   * - Left, with 5% derate
+     - 946
+     - 716
+
+In cycle 4 the 946 ps cover the select register's clock-to-output, the row encode, the bank steer, the
+read-enable setup of the wrapper's clock gate, the wire to the array and the hold buffers in the pin
+channels, which are slowest at SS. In cycle 5 the 716 ps cover the wire out of the 10 um channel, the 45-bit
+full compare and the containment check. The stored data takes the same read and is only registered in cycle
+5, then merged in cycle 6.
+
+Release delay
+~~~~~~~~~~~~~
+
+The release rule of the interface specification (section Commit, drain and release) follows from the cache
+contract and the wait bound of the search queue.
+
+The wait bound comes from admission. Counting the head that leaves at the same edge, an ordinary load is
+admitted with at most six loads ahead of it, and the LQ-head load with at most seven. One queue entry leaves
+at every edge, dead or not. A load that arrives in cycle *a* and waits behind *k* entries leaves at E(*a* +
+2 + *k*) and compares in cycle *a* + 3 + *k*, which is *a* + 10 at the most.
+
+For a store transferred in cycle *d*, the cache serves loads that arrive from *d* + 2 on, so only loads that
+arrived by *d* + 1 still need the entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Latest event
+   * - *d* + 1
+     - Last arrival of a load that may have read old cache data.
+   * - *d* + 11
+     - Its compare, which needs the entry valid.
+   * - *d* + 12
+     - Its select and data-valid sample, which need data-valid set. Both bits are cleared at E(*d* + 12).
+   * - *d* + 13
+     - Its read row is presented, and the macros read at E(*d* + 13). ``cmt_release`` counts the entry.
+   * - *d* + 14
+     - First cycle in which the core may send the reallocated entry's address or data.
+   * - *d* + 15
+     - First macro write of the reallocated entry, at E(*d* + 15).
+
+The last read of the old contents therefore comes two edges before the first write of the new ones. A
+release one cycle earlier would clear data-valid under the sample of a load that waited the full bound.
+
+Power and IR drop
+-----------------
+
+The requirements limit the static drop to 3% per rail at 1.25 times the peak workload's power. Static drop
+is proportional to current, so the limit at the workload's own power is 3% / 1.25 = 2.4%, which is the
+figure sign-off judges. Sign-off takes the power at the typical corner (0.70 V), where 2.4% is 16.8 mV on
+each of VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Figure
+     - Source
+   * - Eight macros at 2.0 mW
+     - 16 mW
+     - Requirements
+   * - Cells, clock tree and leakage in the peak workload
+     - to be measured
+     - ``signoff`` power on the first routed database, ``workload`` run
+   * - Static drop per rail at the workload's power
+     - at most 2.4% (16.8 mV), to be measured
+     - ``signoff`` ir on the first routed database
+   * - Strap widths and pitches per layer, share of M5 to M7 tracks, peak drop map
+     - to be measured
+     - The grid note, from the same run
+
+The peak workload is the store-heavy aliasing stream that fires the search port, both CAMs and every macro
+each cycle, so its activity gives the power on which the drop is judged.
+
+Verification plan
+-----------------
+
+The protocol is model-checked before the RTL of the signature, CAMs, search, drain and flush walk is
+written. The message model covers the exchanges between the core, the LSQ and the cache, and treats a
+message that a state does not expect as an error. The pipeline model steps the load, store and removal pipes
+cycle by cycle with all their tables, and only the stalls and bypasses written here. It uses 2-bit counters
+so that saturation is reached at the smallest size. Both check ownership of entries, data, order and
+deadlock, and the counter invariant. ``make model`` runs them outside CI. Their findings, what their writers
+had to decide and what they leave out are recorded with the models, and each counterexample becomes a test
+in the ``counterexamples`` run. ``make model`` has not been run yet.
+
+The reference model is written in SystemVerilog from the interface specification and predicts every output
+cycle by cycle. The self-checking testbench is written from the interface specification, independently of
+the RTL, and drives only legal traffic.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``workload``
+     - The peak-power stream: store-heavy and aliasing, with the search port, both CAMs and every macro
+       active each cycle. Prints ``FIGURE drains_per_kcycle`` and ``FIGURE searches_per_kcycle`` over its
+       steady window, and gives the activity for power.
+   * - ``latency``
+     - Uncontended loads. Prints ``FIGURE fwd_latency_cycles``, the largest arrival-to-result distance,
+       and checks the cycles of ``fwd_chk``, ``fwd_squash``, the drain offer and ``cmt_release``.
+   * - ``random``
+     - Random legal traffic against the reference model, including non-aliasing stretches that print the
+       measured clear rate and replays.
+   * - ``resets``
+     - Each reset alone in mid-traffic, with a transfer in exactly the first accepting cycle and none
+       earlier, ``rst_n`` alone during AXI traffic, and both resets together.
+   * - ``flush``
+     - A flush against every stage, store address and data for squashed tags around the flush, reuse, and a
+       mid-stream flush with the walk's backlog.
+   * - ``saturation``
+     - Bursts of 15, 16 and 17 stores to one granule drained with a load every cycle, and the empty clear.
+   * - ``axi_tap``
+     - The register map and responses, the filter enable and event counters, the TAP instructions, and
+       memory test inside and outside reset.
+   * - ``review``
+     - The directed cases of the design review.
+   * - ``counterexamples``
+     - The traces of the models' counterexamples.
+
+The RTL asserts the counter invariant on every counter. The testbench reads the figures against the goals
+below. Our own scripts run a scan-shift simulation through every chain, a short four-state simulation in
+Icarus in which no control output is unknown after reset, and measure each target that ``signoff`` does not.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - Core clock
+     - 900 MHz at SS, 0.63 V, 100 C
+     - ``signoff`` timing, ``func`` at SS and FF
+   * - AXI clock, scan shift
+     - 450 MHz, 100 MHz
+     - ``signoff`` timing
+   * - Setup and hold uncertainty
+     - 30 ps, 10 ps
+     - ``signoff`` timing
+   * - Clock skew, insertion
+     - 80 ps, 350 ps (420 ps through the divider)
+     - Own script
+   * - SLVT cells
+     - At most 35%
+     - Own script
+   * - Outline
+     - 4:3 at 54%
+     - Own script on the routed design
+   * - Pin sides, routing layers
+     - As in section Floorplan
+     - CI script, ``signoff`` routing
+   * - Bumps, grid track share
+     - 50 um checkerboard, as in the grid note
+     - Own script
+   * - Static drop
+     - 2.4% per rail at the workload's power
+     - ``signoff`` ir
+   * - Scan chains
+     - 16, balanced within one flop
+     - Own scan-shift simulation, CI script
+   * - Drains a kilocycle
+     - At least 1,950
+     - ``workload`` run
+   * - Searches a kilocycle
+     - At least 950
+     - ``workload`` run
+   * - Forwarding latency
+     - At most 7 cycles
+     - ``latency`` run
