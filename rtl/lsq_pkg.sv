@@ -71,4 +71,51 @@ package lsq_pkg;
     return a[IDX_W-1:0] > b[IDX_W-1:0];
   endfunction
 
+  // Age order of a queue entry against a boundary tag. An entry in the
+  // boundary's own slot with the other wrap bit is a full queue length older,
+  // which tag_older cannot tell apart when the queue is full.
+  function automatic logic tag_precedes(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
+    if (a[TAG_W-1] == b[TAG_W-1]) begin
+      return a[IDX_W-1:0] < b[IDX_W-1:0];
+    end
+    return a[IDX_W-1:0] >= b[IDX_W-1:0];
+  endfunction
+
+  // SELECT TREES
+  localparam int TREE_W = 1 << IDX_W;            // request width of a select tree
+
+  typedef struct packed {
+    logic             found;
+    logic [IDX_W-1:0] index;
+    logic             payload;                   // one bit carried with the chosen request
+  } pick_t;
+
+  // Lowest or highest set request, found by a balanced tree of two-way choices.
+  function automatic pick_t pick_first(input logic [TREE_W-1:0] request, input logic [TREE_W-1:0] payload,
+                                       input logic highest);
+    logic [TREE_W-1:0] found;
+    logic [TREE_W-1:0] carried;
+    logic [IDX_W-1:0]  index [TREE_W];
+    logic              take_right;
+    pick_t             pick;
+    found = request;
+    carried = payload;
+    for (int i = 0; i < TREE_W; i++) begin
+      index[i] = '0;
+    end
+    for (int level = 0; level < IDX_W; level++) begin
+      for (int n = 0; n < (TREE_W >> (level + 1)); n++) begin
+        take_right = highest ? found[2*n + 1] : !found[2*n];
+        index[n] = take_right ? index[2*n + 1] : index[2*n];
+        index[n][level] = take_right;
+        carried[n] = take_right ? carried[2*n + 1] : carried[2*n];
+        found[n] = found[2*n] | found[2*n + 1];
+      end
+    end
+    pick.found = found[0];
+    pick.index = index[0];
+    pick.payload = carried[0];
+    return pick;
+  endfunction
+
 endpackage

@@ -1,0 +1,420 @@
+// Search port: check results, search queue, forwarding-copy reads and result merge.
+module lsq_search
+  import lsq_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        output_rst,
+  input  logic                        scan_en,
+
+  // LOADS IN CYCLE 1
+  input  logic [LD_PIPES-1:0]         load_valid,
+  input  logic [LD_PIPES*TAG_W-1:0]   load_lq_idx,
+  input  logic [LD_PIPES*TAG_W-1:0]   load_sq_idx,
+  input  logic [LD_PIPES*GA_W-1:0]    load_addr,
+  input  logic [LD_PIPES*MASK_W-1:0]  load_mask,
+  input  logic [LD_PIPES*HASH_W-1:0]  load_hash,
+  input  logic [LD_PIPES-1:0]         lookup_hit,
+  input  logic                        filter_enable,
+  input  logic                        flush_active,
+  input  logic [TAG_W-1:0]            flush_lq_idx,
+
+  // CHECK RESULTS
+  output logic [LD_PIPES-1:0]         fwd_chk_valid,
+  output logic [LD_PIPES*2-1:0]       fwd_chk_status,
+
+  // STORE CAM
+  output logic                        compare_valid,
+  output logic [HASH_W-1:0]           compare_hash,
+  output logic [MASK_W-1:0]           compare_mask,
+  output logic [TAG_W-1:0]            compare_boundary,
+  output logic                        select_valid,
+  input  logic                        select_found,
+  input  logic [IDX_W-1:0]            select_entry,
+  input  logic                        select_data_valid,
+
+  // FORWARDING COPIES
+  output logic [1:0]                  read_enable,
+  output logic [IDX_W-2:0]            read_row,
+  input  logic [2*DATA_W-1:0]         address_read_data,
+  input  logic [2*DATA_W-1:0]         data_read_data,
+
+  // RESULT
+  output logic                        fwd_valid,
+  output logic [TAG_W-1:0]            fwd_lq_idx,
+  output logic [1:0]                  fwd_status,
+  output logic [DATA_W-1:0]           fwd_data
+);
+
+  localparam int SLOT_W = $clog2(SQUEUE_DEPTH);
+
+  typedef struct packed {
+    logic [TAG_W-1:0]  lq_idx;
+    logic [TAG_W-1:0]  sq_idx;
+    logic [HASH_W-1:0] hash;
+    logic [MASK_W-1:0] mask;
+    logic [GA_W-1:0]   addr;
+  } request_t;
+
+  function automatic logic squashed(input logic active, input logic [TAG_W-1:0] boundary, input logic [TAG_W-1:0] tag);
+    return active && !tag_precedes(tag, boundary);
+  endfunction
+
+  request_t         arrival [LD_PIPES];
+  logic [TAG_W-1:0] arrival_lq_idx [LD_PIPES];
+
+  always_comb begin
+    for (int p = 0; p < LD_PIPES; p++) begin
+      arrival_lq_idx[p] = load_lq_idx[p*TAG_W +: TAG_W];
+      arrival[p] = {load_lq_idx[p*TAG_W +: TAG_W], load_sq_idx[p*TAG_W +: TAG_W], load_hash[p*HASH_W +: HASH_W],
+                    load_mask[p*MASK_W +: MASK_W], load_addr[p*GA_W +: GA_W]};
+    end
+  end
+
+  // SEARCH QUEUE STATE
+  request_t                 slot [SQUEUE_DEPTH];
+  logic [TAG_W-1:0]         slot_lq_idx [SQUEUE_DEPTH];
+  logic [SQUEUE_DEPTH-1:0]  slot_dead;
+  logic [SLOT_W-1:0]        queue_head;
+  logic [SLOT_W-1:0]        queue_tail;
+  logic [SLOT_W:0]          queue_count;
+
+  // ADMISSION
+  // Arriving loads are ranked by age. With an empty queue the oldest starts at
+  // once and the rest queue behind it. Otherwise the head leaves and all
+  // positive arrivals are offered. An arrival is admitted only if a slot stays
+  // free behind it. The queue therefore never holds more than seven loads, and
+  // the oldest uncommitted load, which is always first in line, always gets in.
+  // The outcome is worked out for every combination of positive checks, and
+  // the late lookup result only selects one.
+  localparam int COMBOS = 1 << LD_PIPES;
+  localparam int PLAN_W = 2 * LD_PIPES + 2 + SQUEUE_DEPTH * LD_PIPES;
+
+  typedef struct packed {
+    logic [LD_PIPES-1:0]              direct;
+    logic [LD_PIPES-1:0]              admit;
+    logic [1:0]                       admitted;
+    logic [SQUEUE_DEPTH*LD_PIPES-1:0] source;     // slot s from pipe p at s*LD_PIPES + p
+  } plan_t;
+
+  logic [LD_PIPES-1:0]      positive;
+  logic [LD_PIPES*LD_PIPES-1:0] older;            // pipe q older than pipe p at q*LD_PIPES + p
+  logic                     queue_empty;
+  logic [SLOT_W:0]          free_slots;
+  logic [PLAN_W-1:0]        plan [COMBOS];
+  plan_t                    chosen;
+  logic [SQUEUE_DEPTH*LD_PIPES-1:0] chosen_source;
+  logic [LD_PIPES-1:0]      direct;
+  logic [LD_PIPES-1:0]      admit;
+  logic [1:0]               admitted;
+  logic [SQUEUE_DEPTH-1:0]  slot_write;
+  logic [LD_PIPES-1:0]      slot_source [SQUEUE_DEPTH];
+
+  always_comb begin
+    queue_empty = queue_count == '0;
+    free_slots = (SLOT_W+1)'(SQUEUE_DEPTH) - queue_count + {{SLOT_W{1'b0}}, !queue_empty};
+    for (int p = 0; p < LD_PIPES; p++) begin
+      positive[p] = load_valid[p] && (lookup_hit[p] || !filter_enable);
+      for (int q = 0; q < LD_PIPES; q++) begin
+        older[q*LD_PIPES + p] = q != p && tag_older(arrival_lq_idx[q], arrival_lq_idx[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [LD_PIPES-1:0]              combo;
+    logic [1:0]                       rank;
+    logic [1:0]                       position;
+    logic [LD_PIPES-1:0]              plan_direct;
+    logic [LD_PIPES-1:0]              plan_admit;
+    logic [1:0]                       plan_admitted;
+    logic [SQUEUE_DEPTH*LD_PIPES-1:0] plan_source;
+    for (int m = 0; m < COMBOS; m++) begin
+      combo = LD_PIPES'(m);
+      plan_admitted = '0;
+      for (int p = 0; p < LD_PIPES; p++) begin
+        rank = '0;
+        for (int q = 0; q < LD_PIPES; q++) begin
+          if (combo[q] && older[q*LD_PIPES + p]) begin
+            rank += 2'd1;
+          end
+        end
+        position = queue_empty ? rank - 2'd1 : rank;
+        plan_direct[p] = queue_empty && combo[p] && rank == 2'd0;
+        plan_admit[p] = combo[p] && !plan_direct[p] && (SLOT_W+1)'(position) + (SLOT_W+1)'(2) <= free_slots;
+        plan_admitted += {1'b0, plan_admit[p]};
+        for (int s = 0; s < SQUEUE_DEPTH; s++) begin
+          plan_source[s*LD_PIPES + p] = plan_admit[p] && queue_tail + SLOT_W'(position) == SLOT_W'(s);
+        end
+      end
+      plan[m] = {plan_direct, plan_admit, plan_admitted, plan_source};
+    end
+  end
+
+  always_comb begin
+    chosen = plan[positive];
+    direct = chosen.direct;
+    admit = chosen.admit;
+    admitted = chosen.admitted;
+    chosen_source = chosen.source;
+    for (int s = 0; s < SQUEUE_DEPTH; s++) begin
+      slot_source[s] = chosen_source[s*LD_PIPES +: LD_PIPES];
+      slot_write[s] = slot_source[s] != '0;
+    end
+  end
+
+  // CHECK OUTPUT
+  always_ff @(posedge clk) begin
+    if (output_rst) begin
+      fwd_chk_valid <= '0;
+      fwd_chk_status <= '0;
+    end else begin
+      for (int p = 0; p < LD_PIPES; p++) begin
+        fwd_chk_valid[p] <= load_valid[p];
+        if (!positive[p]) begin
+          fwd_chk_status[2*p +: 2] <= CHK_CLEAR;
+        end else if (direct[p] || admit[p]) begin
+          fwd_chk_status[2*p +: 2] <= CHK_SEARCH;
+        end else begin
+          fwd_chk_status[2*p +: 2] <= CHK_REPLAY;
+        end
+      end
+    end
+  end
+
+  // QUEUE SLOTS
+  for (genvar s = 0; s < SQUEUE_DEPTH; s++) begin : g_slot
+    logic slot_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_write[s] | rst),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    request_t request_q;
+
+    always_ff @(posedge slot_clk) begin
+      request_q <= arrival[LD_PIPES-1];
+      for (int p = 0; p < LD_PIPES - 1; p++) begin
+        if (slot_source[s][p]) begin
+          request_q <= arrival[p];
+        end
+      end
+    end
+
+    assign slot[s] = request_q;
+    assign slot_lq_idx[s] = request_q.lq_idx;
+  end
+
+  // Slots of squashed loads stay in the queue and pass their turn unsearched.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_dead <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      for (int s = 0; s < SQUEUE_DEPTH; s++) begin
+        if (slot_write[s]) begin
+          slot_dead[s] <= 1'b0;
+        end else if (squashed(flush_active, flush_lq_idx, slot_lq_idx[s])) begin
+          slot_dead[s] <= 1'b1;
+        end
+      end
+      queue_head <= queue_head + SLOT_W'(!queue_empty);
+      queue_tail <= queue_tail + SLOT_W'(admitted);
+      queue_count <= queue_count - (SLOT_W+1)'(!queue_empty) + (SLOT_W+1)'(admitted);
+    end
+  end
+
+  // COMPARE STAGE
+  logic     start;
+  request_t start_request;
+  request_t compare_request;
+  logic     compare_clk;
+
+  always_comb begin
+    start = 1'b0;
+    start_request = slot[queue_head];
+    if (!queue_empty) begin
+      start = !slot_dead[queue_head] && !squashed(flush_active, flush_lq_idx, slot_lq_idx[queue_head]);
+    end else begin
+      for (int p = 0; p < LD_PIPES; p++) begin
+        if (direct[p]) begin
+          start = 1'b1;
+          start_request = arrival[p];
+        end
+      end
+    end
+  end
+
+  lsq_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (start | rst),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_request <= start_request;
+  end
+
+  assign compare_hash = compare_request.hash;
+  assign compare_mask = compare_request.mask;
+  assign compare_boundary = compare_request.sq_idx;
+
+  // SELECT AND READ STAGES
+  logic [TAG_W-1:0]  select_lq_idx;
+  logic [GA_W-1:0]   select_addr;
+  logic [MASK_W-1:0] select_mask;
+  logic [TAG_W-1:0]  read_lq_idx;
+  logic [GA_W-1:0]   read_addr;
+  logic [MASK_W-1:0] read_mask;
+  logic              select_clk;
+  logic              read_clk;
+  logic              read_valid;
+  logic              verify_valid;
+  logic              merge_valid;
+
+  lsq_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (compare_valid | rst),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_lq_idx <= compare_request.lq_idx;
+    select_addr <= compare_request.addr;
+    select_mask <= compare_request.mask;
+  end
+
+  lsq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (select_valid | rst),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_lq_idx <= select_lq_idx;
+    read_addr <= select_addr;
+    read_mask <= select_mask;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      read_enable[b] = read_valid && select_found && select_entry[0] == b[0];
+    end
+    read_row = select_entry[IDX_W-1:1];
+  end
+
+  // FULL COMPARE
+  logic [TAG_W-1:0]  verify_lq_idx;
+  logic [MASK_W-1:0] verify_mask;
+  logic              verify_found;
+  logic              verify_data_valid;
+  logic              verify_bank;
+  logic [GA_W-1:0]   verify_addr;
+  logic              verify_clk;
+  logic              merge_clk;
+  logic [DATA_W-1:0] stored_address;
+  logic              address_equal;
+  logic              contained;
+  logic [TAG_W-1:0]  merge_lq_idx;
+  logic [MASK_W-1:0] merge_mask;
+  logic              merge_found;
+  logic              merge_match;
+  logic [DATA_W-1:0] merge_data;
+
+  // STAGE VALIDS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+      select_valid <= 1'b0;
+      read_valid <= 1'b0;
+      verify_valid <= 1'b0;
+      merge_valid <= 1'b0;
+    end else begin
+      compare_valid <= start;
+      select_valid <= compare_valid && !squashed(flush_active, flush_lq_idx, compare_request.lq_idx);
+      read_valid <= select_valid && !squashed(flush_active, flush_lq_idx, select_lq_idx);
+      verify_valid <= read_valid && !squashed(flush_active, flush_lq_idx, read_lq_idx);
+      merge_valid <= verify_valid && !squashed(flush_active, flush_lq_idx, verify_lq_idx);
+    end
+  end
+
+  lsq_clock_gate u_verify_gate (
+    .clk       (clk),
+    .enable    (read_valid | rst),
+    .scan_en   (scan_en),
+    .gated_clk (verify_clk)
+  );
+
+  always_ff @(posedge verify_clk) begin
+    verify_lq_idx <= read_lq_idx;
+    verify_mask <= read_mask;
+    verify_addr <= read_addr;
+    verify_found <= select_found;
+    verify_data_valid <= select_data_valid;
+    verify_bank <= select_entry[0];
+  end
+
+  always_comb begin
+    stored_address = address_read_data[verify_bank*DATA_W +: DATA_W];
+    address_equal = stored_address[GA_W-1:0] == verify_addr;
+    contained = (verify_mask & ~stored_address[GA_W +: MASK_W]) == '0;
+  end
+
+  lsq_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (verify_valid | rst),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_lq_idx <= verify_lq_idx;
+    merge_mask <= verify_mask;
+    merge_found <= verify_found;
+    merge_match <= address_equal && contained && verify_data_valid;
+    merge_data <= data_read_data[verify_bank*DATA_W +: DATA_W];
+  end
+
+  // BYTE MERGE AND STATUS
+  logic merge_live;
+
+  assign merge_live = merge_valid && !squashed(flush_active, flush_lq_idx, merge_lq_idx);
+
+  always_ff @(posedge clk) begin
+    if (output_rst) begin
+      fwd_valid <= 1'b0;
+      fwd_lq_idx <= '0;
+      fwd_status <= FWD_NONE;
+      fwd_data <= '0;
+    end else begin
+      fwd_valid <= merge_live;
+      fwd_lq_idx <= merge_live ? merge_lq_idx : '0;
+      fwd_status <= FWD_NONE;
+      fwd_data <= '0;
+      if (merge_live && merge_found) begin
+        fwd_status <= merge_match ? FWD_FORWARD : FWD_REPLAY;
+        for (int k = 0; k < MASK_W; k++) begin
+          if (merge_match && merge_mask[k]) begin
+            fwd_data[8*k +: 8] <= merge_data[8*k +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  // PROTOCOL CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (queue_count < (SLOT_W+1)'(SQUEUE_DEPTH));
+    end
+  end
+
+endmodule
