@@ -52,14 +52,26 @@
     "top": "lsq_tb",
     "files": [
       "tb/lsq_ref.sv",
+      "tb/lsq_core.sv",
       "tb/lsq_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=resets",
+      "+test=flush",
+      "+test=saturation",
+      "+test=axi_tap",
+      "+test=review",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/lsq_ref.sv",
