@@ -99,6 +99,11 @@ module lsq
 
   assign output_rst = core_rst | !rst_n;
 
+  // Assertions wait until reset has acted, so a random power-up state never fires one.
+  logic check_enable;
+
+  assign check_enable = !output_rst;
+
   assign scan_out = '0;
 
   // CLOCK DIVIDER, AXI REGISTERS, TAP AND MBIST NETS
@@ -143,6 +148,7 @@ module lsq
   logic [LD_PIPES*TAG_W-1:0]    ld1_sq_idx;
   logic [LD_PIPES*HASH_W-1:0]   ld1_hash;
   logic [ST_PIPES-1:0]          sta1_valid;
+  logic [ST_PIPES-1:0]          sta1_live;
   logic [ST_PIPES*TAG_W-1:0]    sta1_sq_idx;
   logic [ST_PIPES*GA_W-1:0]     sta1_addr;
   logic [ST_PIPES*MASK_W-1:0]   sta1_mask;
@@ -158,10 +164,21 @@ module lsq
   logic [TAG_W-1:0]             flush_lq_idx_r;
   logic                         filter_enable_r;
 
+  // The store-address cancel is decided on the ports, because its valid fans
+  // out to every counter, CAM entry and address macro in cycle 1.
+  logic [ST_PIPES-1:0] sta_cancel;
+
+  always_comb begin
+    for (int b = 0; b < ST_PIPES; b++) begin
+      sta_cancel[b] = flush_valid && !tag_precedes(sta_sq_idx[b*TAG_W +: TAG_W], flush_sq_idx);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ld1_valid <= '0;
       sta1_valid <= '0;
+      sta1_live <= '0;
       std1_valid <= '0;
       cmt_st_count_r <= '0;
       cmt_ld_count_r <= '0;
@@ -169,6 +186,7 @@ module lsq
     end else begin
       ld1_valid <= ld_valid;
       sta1_valid <= sta_valid;
+      sta1_live <= sta_valid & ~sta_cancel;
       std1_valid <= std_valid;
       cmt_st_count_r <= cmt_st_count;
       cmt_ld_count_r <= cmt_ld_count;
@@ -266,7 +284,6 @@ module lsq
   // Requests that arrived in the flush cycle are dropped here, at the edge
   // where the flush clears the queues.
   logic [LD_PIPES-1:0] ld1_live;
-  logic [ST_PIPES-1:0] sta1_live;
   logic [ST_PIPES-1:0] std1_live;
 
   always_comb begin
@@ -274,7 +291,6 @@ module lsq
       ld1_live[p] = ld1_valid[p] && !(flush_active && !tag_precedes(ld1_lq_idx[p*TAG_W +: TAG_W], flush_lq_idx_r));
     end
     for (int b = 0; b < ST_PIPES; b++) begin
-      sta1_live[b] = sta1_valid[b] && !(flush_active && !tag_precedes(sta1_sq_idx[b*TAG_W +: TAG_W], flush_sq_idx_r));
       std1_live[b] = std1_valid[b] && !(flush_active && !tag_precedes(std1_sq_idx[b*TAG_W +: TAG_W], flush_sq_idx_r));
     end
   end
@@ -306,6 +322,7 @@ module lsq
     .clk            (clk),
     .rst            (core_rst),
     .scan_en        (scan_en),
+    .check_enable   (check_enable),
     .insert_valid   (sta1_live),
     .insert_hash    (sta1_hash),
     .remove_valid   (remove_valid),
@@ -336,6 +353,7 @@ module lsq
     .clk               (clk),
     .rst               (core_rst),
     .scan_en           (scan_en),
+    .check_enable      (check_enable),
     .address_write     (sta1_live),
     .address_tag       (sta1_sq_idx),
     .address_hash      (sta1_hash),
@@ -368,6 +386,7 @@ module lsq
     .rst               (core_rst),
     .output_rst        (output_rst),
     .scan_en           (scan_en),
+    .check_enable      (check_enable),
     .load_write        (ld1_live),
     .load_tag          (ld1_lq_idx),
     .load_hash         (ld1_hash),
@@ -394,6 +413,7 @@ module lsq
     .rst                (core_rst),
     .output_rst         (output_rst),
     .scan_en            (scan_en),
+    .check_enable       (check_enable),
     .load_valid         (ld1_live),
     .load_lq_idx        (ld1_lq_idx),
     .load_sq_idx        (ld1_sq_idx),
@@ -436,6 +456,7 @@ module lsq
     .rst               (core_rst),
     .output_rst        (output_rst),
     .scan_en           (scan_en),
+    .check_enable      (check_enable),
     .commit_count      (cmt_st_count_r),
     .read_enable       (drain_read_enable),
     .read_row          (drain_read_row),
@@ -730,9 +751,9 @@ module lsq
   // report a clear check for a live store.
   always @(posedge clk) begin
     int unsigned expected [PARTS][CTR_ROWS];
-    if (!core_rst) begin
+    if (check_enable) begin
       for (int p = 0; p < LD_PIPES; p++) begin
-        assert (!ld1_valid[p] || ld1_hash[p*HASH_W +: HASH_W] == signature_hash(ld1_addr[p*GA_W +: GA_W]));
+        assert (!ld1_live[p] || ld1_hash[p*HASH_W +: HASH_W] == signature_hash(ld1_addr[p*GA_W +: GA_W]));
       end
       for (int b = 0; b < ST_PIPES; b++) begin
         assert (!sta1_valid[b] || sta1_hash[b*HASH_W +: HASH_W] == signature_hash(sta1_addr[b*GA_W +: GA_W]));

@@ -5,6 +5,7 @@ module lsq_drain
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   output_rst,
+  input  logic                   check_enable,      // assertions armed
   input  logic                   scan_en,
 
   input  logic [1:0]             commit_count,
@@ -58,19 +59,28 @@ module lsq_drain
   logic [1:0]       held;
   logic [1:0]       skid_count;
   logic             issue;
-  logic             room_held;                // room for the read even if the cache stalls
-  logic             room_after_transfer;
+  logic             issue_now;                // room for the read even if the cache stalls
+  logic             issue_on_transfer;        // room only if the offered pair goes now
   logic             issue_pair;
+  logic [IDX_W:0]   waiting_issued;
+  logic [IDX_W-1:0] entry_issued;
 
   always_comb begin
     transfer = drn_ready && drn_valid != 2'b00;
     transfer_count_now = transfer ? {drn_valid[1], !drn_valid[1]} : 2'd0;
     waiting_total = waiting + (IDX_W+1)'(commit_count);
     held = skid_count + 2'(drn_valid != 2'b00);
-    room_held = 3'(held) + 3'(landing_valid) + 3'(request_valid) <= 3'd2;
-    room_after_transfer = 3'(held) + 3'(landing_valid) + 3'(request_valid) <= 3'd3;
-    issue = waiting_total != '0 && (room_held || (room_after_transfer && transfer));
     issue_pair = waiting_total >= (IDX_W+1)'(2);
+    waiting_issued = waiting_total - (IDX_W+1)'({issue_pair, !issue_pair});
+    entry_issued = issue_pair ? entry_after(entry_after(drain_entry)) : entry_after(drain_entry);
+  end
+
+  // drn_ready arrives late, so it only picks between two prepared outcomes.
+  always_comb begin
+    issue_now = waiting_total != '0 && 3'(held) + 3'(landing_valid) + 3'(request_valid) <= 3'd2;
+    issue_on_transfer = waiting_total != '0 && drn_valid != 2'b00
+                     && 3'(held) + 3'(landing_valid) + 3'(request_valid) == 3'd3;
+    issue = issue_now || (issue_on_transfer && drn_ready);
   end
 
   always_ff @(posedge clk) begin
@@ -80,9 +90,9 @@ module lsq_drain
       request_valid <= 1'b0;
       landing_valid <= 1'b0;
     end else begin
-      waiting <= issue ? waiting_total - (IDX_W+1)'({issue_pair, !issue_pair}) : waiting_total;
+      waiting <= issue ? waiting_issued : waiting_total;
       if (issue) begin
-        drain_entry <= issue_pair ? entry_after(entry_after(drain_entry)) : entry_after(drain_entry);
+        drain_entry <= entry_issued;
       end
       request_valid <= issue;
       landing_valid <= request_valid;
@@ -95,7 +105,7 @@ module lsq_drain
     request_pair <= issue_pair;
     request_bank <= drain_entry[0];
     for (int b = 0; b < 2; b++) begin
-      read_row[b*(IDX_W-1) +: IDX_W-1] <= (drain_entry[0] == b[0]) ? drain_entry[IDX_W-1:1] : second[IDX_W-1:1];
+      read_row[b*(IDX_W-1) +: IDX_W-1] <= (drain_entry[0] == b[0]) ? drain_entry[IDX_W-1:1] : (IDX_W-1)'(second >> 1);
     end
     landing_pair <= request_pair;
     landing_bank <= request_bank;
@@ -109,12 +119,12 @@ module lsq_drain
 
   // LANDING PAIR
   pair_t             landing;
-  logic [DATA_W-1:0] first_address;
-  logic [DATA_W-1:0] second_address;
+  logic [GA_W+MASK_W-1:0] first_address;
+  logic [GA_W+MASK_W-1:0] second_address;
 
   always_comb begin
-    first_address = address_read_data[landing_bank*DATA_W +: DATA_W];
-    second_address = address_read_data[!landing_bank*DATA_W +: DATA_W];
+    first_address = address_read_data[landing_bank*DATA_W +: GA_W+MASK_W];
+    second_address = address_read_data[!landing_bank*DATA_W +: GA_W+MASK_W];
     landing = {{landing_pair, 1'b1},
                second_address[GA_W-1:0], first_address[GA_W-1:0],
                second_address[GA_W +: MASK_W], first_address[GA_W +: MASK_W],
@@ -247,7 +257,7 @@ module lsq_drain
 
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (drn_valid != 2'b10);
       assert (waiting <= (IDX_W+1)'(SQ_DEPTH));
       assert (!(landing_valid && !out_free && skid_count == 2'd2));

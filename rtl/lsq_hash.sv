@@ -22,15 +22,27 @@ module lsq_hash
   assign high[3] = {1'b0, permuted[44:40]};
 
   // END-AROUND CARRY
-  // Both sums are formed at once and the carry out picks one, which keeps the
-  // hash within the cycle-0 budget behind the input delay.
+  // The carry into each digit bit is the generate of the six bits below it,
+  // taken around the ring, so no carry-out has to come back before the sum.
+  // This keeps the hash within the cycle-0 budget behind the input delay.
   for (genvar k = 0; k < PARTS; k++) begin : g_part
-    logic [6:0] sum;
-    logic [5:0] sum_plus_one;
+    logic [5:0] generate_bit;
+    logic [5:0] propagate_bit;
+    logic [5:0] carry;
 
-    assign sum = {1'b0, low[k]} + {1'b0, high[k]};
-    assign sum_plus_one = low[k] + high[k] + 6'd1;
-    assign hash[6*k +: 6] = sum[6] ? sum_plus_one : sum[5:0];
+    assign generate_bit = low[k] & high[k];
+    assign propagate_bit = low[k] ^ high[k];
+
+    always_comb begin
+      for (int i = 0; i < 6; i++) begin
+        carry[i] = 1'b0;
+        for (int n = 0; n < 6; n++) begin
+          carry[i] = generate_bit[(i + n) % 6] | (propagate_bit[(i + n) % 6] & carry[i]);
+        end
+      end
+    end
+
+    assign hash[6*k +: 6] = propagate_bit ^ carry;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module lsq_load_cam
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        output_rst,
+  input  logic                        check_enable,     // assertions armed
   input  logic                        scan_en,
 
   // LOAD WRITES
@@ -194,7 +195,7 @@ module lsq_load_cam
       logic below;
       for (int i = 0; i < LQ_DEPTH; i++) begin
         below = IDX_W'(i) < compare_boundary[s][IDX_W-1:0];
-        match = valid[i] && !flush_hit[i] && hash[i] == compare_hash[s] && (mask[i] & compare_mask[s]) != '0;
+        match = valid[i] && hash[i] == compare_hash[s] && (mask[i] & compare_mask[s]) != '0;
         above_q[i] <= match && !below && wrap[i] == compare_boundary[s][IDX_W];
         below_q[i] <= match && below && wrap[i] != compare_boundary[s][IDX_W];
       end
@@ -213,20 +214,38 @@ module lsq_load_cam
   end
 
   // OLDEST-YOUNGER SELECT
+  // The compare still matches entries that a flush clears at its own edge. The
+  // flush is kept for a cycle and applied to the pick instead: the flushed
+  // range runs to the youngest load, so if the oldest match is in it, every
+  // later match is as well.
   logic [ST_PIPES-1:0] candidate_valid;
   logic [TAG_W-1:0]    candidate_tag [ST_PIPES];
+  logic                flush_held;
+  logic [TAG_W-1:0]    flush_held_lq_idx;
 
   always_ff @(posedge clk) begin
-    pick_t pick_above;
-    pick_t pick_below;
-    pick_t pick_load;
+    if (rst) begin
+      flush_held <= 1'b0;
+    end else begin
+      flush_held <= flush_active;
+    end
+    flush_held_lq_idx <= flush_lq_idx;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_t            pick_above;
+    pick_t            pick_below;
+    pick_t            pick_load;
+    logic [TAG_W-1:0] pick_tag;
     for (int s = 0; s < ST_PIPES; s++) begin
       pick_above = pick_first(TREE_W'(match_above[s]), TREE_W'(wrap), 1'b0);
       pick_below = pick_first(TREE_W'(match_below[s]), TREE_W'(wrap), 1'b0);
       pick_load = pick_above.found ? pick_above : pick_below;
+      pick_tag = {pick_load.payload, pick_load.index};
       candidate_valid[s] <= !rst && select_valid[s] && pick_load.found
-                         && !(flush_active && !tag_precedes({pick_load.payload, pick_load.index}, flush_lq_idx));
-      candidate_tag[s] <= {pick_load.payload, pick_load.index};
+                         && !(flush_active && !tag_precedes(pick_tag, flush_lq_idx))
+                         && !(flush_held && !tag_precedes(pick_tag, flush_held_lq_idx));
+      candidate_tag[s] <= pick_tag;
     end
   end
 
@@ -253,7 +272,7 @@ module lsq_load_cam
 
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       for (int p = 0; p < LD_PIPES; p++) begin
         for (int q = 0; q < LD_PIPES; q++) begin
           assert (q <= p || !(load_write[p] && load_write[q]) || load_tag[p*TAG_W +: IDX_W] != load_tag[q*TAG_W +: IDX_W]);

@@ -2,7 +2,7 @@
 package lsq_pkg;
 
   // QUEUE SIZES
-  localparam int SQ_DEPTH  = 96;                 // store-queue entries, even, 64..128
+  localparam int SQ_DEPTH  = 64;                 // store-queue entries, even, 64..128
   localparam int SQ_ROWS   = SQ_DEPTH / 2;       // rows used in each bank
   localparam int LQ_DEPTH  = 96;                 // load-ordering CAM entries
   localparam int IDX_W     = 7;                  // entry number without the wrap bit
@@ -63,22 +63,33 @@ package lsq_pkg;
     return h;
   endfunction
 
+  // Unsigned a < b of two entry numbers, written as a flat sum of products so
+  // that synthesis builds a shallow tree instead of a ripple comparator.
+  function automatic logic index_below(input logic [IDX_W-1:0] a, input logic [IDX_W-1:0] b);
+    logic below;
+    logic equal_above;
+    below = 1'b0;
+    equal_above = 1'b1;
+    for (int i = IDX_W - 1; i >= 0; i--) begin
+      below |= equal_above & !a[i] & b[i];
+      equal_above &= a[i] == b[i];
+    end
+    return below;
+  endfunction
+
   // Age order of two queue tags that lie within one queue length of each other.
   function automatic logic tag_older(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
     if (a[TAG_W-1] == b[TAG_W-1]) begin
-      return a[IDX_W-1:0] < b[IDX_W-1:0];
+      return index_below(a[IDX_W-1:0], b[IDX_W-1:0]);
     end
-    return a[IDX_W-1:0] > b[IDX_W-1:0];
+    return index_below(b[IDX_W-1:0], a[IDX_W-1:0]);
   endfunction
 
   // Age order of a queue entry against a boundary tag. An entry in the
   // boundary's own slot with the other wrap bit is a full queue length older,
   // which tag_older cannot tell apart when the queue is full.
   function automatic logic tag_precedes(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
-    if (a[TAG_W-1] == b[TAG_W-1]) begin
-      return a[IDX_W-1:0] < b[IDX_W-1:0];
-    end
-    return a[IDX_W-1:0] >= b[IDX_W-1:0];
+    return index_below(a[IDX_W-1:0], b[IDX_W-1:0]) ^ (a[TAG_W-1] ^ b[TAG_W-1]);
   endfunction
 
   // SELECT TREES

@@ -5,6 +5,7 @@ module lsq_search
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        output_rst,
+  input  logic                        check_enable,     // assertions armed
   input  logic                        scan_en,
 
   // LOADS IN CYCLE 1
@@ -46,7 +47,8 @@ module lsq_search
   output logic [DATA_W-1:0]           fwd_data
 );
 
-  localparam int SLOT_W = $clog2(SQUEUE_DEPTH);
+  localparam int SLOT_W  = $clog2(SQUEUE_DEPTH);
+  localparam int SOURCES = LD_PIPES + SQUEUE_DEPTH;   // compare-stage sources
 
   typedef struct packed {
     logic [TAG_W-1:0]  lq_idx;
@@ -73,7 +75,6 @@ module lsq_search
 
   // SEARCH QUEUE STATE
   request_t                 slot [SQUEUE_DEPTH];
-  logic [TAG_W-1:0]         slot_lq_idx [SQUEUE_DEPTH];
   logic [SQUEUE_DEPTH-1:0]  slot_dead;
   logic [SLOT_W-1:0]        queue_head;
   logic [SLOT_W-1:0]        queue_tail;
@@ -182,33 +183,90 @@ module lsq_search
     end
   end
 
-  // QUEUE SLOTS
-  for (genvar s = 0; s < SQUEUE_DEPTH; s++) begin : g_slot
-    logic slot_clk;
+  // CYCLE-2 COPIES
+  // Slot writes and the direct start read these copies one cycle after the
+  // check, so that the late lookup result steers only a few select registers.
+  request_t held [LD_PIPES];
+
+  for (genvar p = 0; p < LD_PIPES; p++) begin : g_held
+    logic     held_clk;
+    request_t held_q;
 
     lsq_clock_gate u_gate (
       .clk       (clk),
-      .enable    (slot_write[s] | rst),
+      .enable    (load_valid[p] | rst),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_q <= arrival[p];
+    end
+
+    assign held[p] = held_q;
+  end
+
+  // SLOT WRITES
+  // A load admitted at one edge is written into its slot at the next. The
+  // head that leaves at an edge is never the slot written at the next one,
+  // so the compare stage always reads a settled slot.
+  logic [SQUEUE_DEPTH-1:0] write_pending;
+  logic [LD_PIPES-1:0]     write_source [SQUEUE_DEPTH];
+  logic [TAG_W-1:0]        incoming_lq_idx [SQUEUE_DEPTH];
+  logic [SQUEUE_DEPTH-1:0] slot_dead_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= '0;
+    end else begin
+      write_pending <= slot_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SQUEUE_DEPTH; s++) begin
+      write_source[s] <= slot_source[s];
+    end
+  end
+
+  for (genvar s = 0; s < SQUEUE_DEPTH; s++) begin : g_slot
+    logic     slot_clk;
+    request_t request_q;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_pending[s] | rst),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
 
-    request_t request_q;
-
     always_ff @(posedge slot_clk) begin
-      request_q <= arrival[LD_PIPES-1];
+      request_q <= held[LD_PIPES-1];
       for (int p = 0; p < LD_PIPES - 1; p++) begin
-        if (slot_source[s][p]) begin
-          request_q <= arrival[p];
+        if (write_source[s][p]) begin
+          request_q <= held[p];
         end
       end
     end
 
     assign slot[s] = request_q;
-    assign slot_lq_idx[s] = request_q.lq_idx;
   end
 
   // Slots of squashed loads stay in the queue and pass their turn unsearched.
+  always_comb begin
+    for (int s = 0; s < SQUEUE_DEPTH; s++) begin
+      incoming_lq_idx[s] = '0;
+      for (int p = 0; p < LD_PIPES; p++) begin
+        incoming_lq_idx[s] |= write_source[s][p] ? held[p].lq_idx : '0;
+      end
+      if (write_pending[s]) begin
+        slot_dead_next[s] = squashed(flush_active, flush_lq_idx, incoming_lq_idx[s]);
+      end else begin
+        slot_dead_next[s] = slot_dead[s] || squashed(flush_active, flush_lq_idx, slot[s].lq_idx);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_dead <= '0;
@@ -216,49 +274,45 @@ module lsq_search
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      for (int s = 0; s < SQUEUE_DEPTH; s++) begin
-        if (slot_write[s]) begin
-          slot_dead[s] <= 1'b0;
-        end else if (squashed(flush_active, flush_lq_idx, slot_lq_idx[s])) begin
-          slot_dead[s] <= 1'b1;
-        end
-      end
+      slot_dead <= slot_dead_next;
       queue_head <= queue_head + SLOT_W'(!queue_empty);
       queue_tail <= queue_tail + SLOT_W'(admitted);
       queue_count <= queue_count - (SLOT_W+1)'(!queue_empty) + (SLOT_W+1)'(admitted);
     end
   end
 
-  // COMPARE STAGE
-  logic     start;
-  request_t start_request;
-  request_t compare_request;
-  logic     compare_clk;
+  // SEARCH START
+  // The source of the next compare is registered as a one-hot select over the
+  // copies and the slots. A dead head still takes its cycle.
+  logic               start_live;
+  logic [SOURCES-1:0] start_source;
+  logic [SOURCES-1:0] compare_source;
+  request_t           compare_request;
 
   always_comb begin
-    start = 1'b0;
-    start_request = slot[queue_head];
-    if (!queue_empty) begin
-      start = !slot_dead[queue_head] && !squashed(flush_active, flush_lq_idx, slot_lq_idx[queue_head]);
+    start_source = '0;
+    if (queue_empty) begin
+      start_source[LD_PIPES-1:0] = direct;
+      start_live = direct != '0;
     end else begin
-      for (int p = 0; p < LD_PIPES; p++) begin
-        if (direct[p]) begin
-          start = 1'b1;
-          start_request = arrival[p];
-        end
-      end
+      start_source[LD_PIPES + int'(queue_head)] = 1'b1;
+      start_live = !slot_dead_next[queue_head];
     end
   end
 
-  lsq_clock_gate u_compare_gate (
-    .clk       (clk),
-    .enable    (start | rst),
-    .scan_en   (scan_en),
-    .gated_clk (compare_clk)
-  );
+  always_ff @(posedge clk) begin
+    compare_source <= start_source;
+  end
 
-  always_ff @(posedge compare_clk) begin
-    compare_request <= start_request;
+  // COMPARE STAGE
+  always_comb begin
+    compare_request = '0;
+    for (int p = 0; p < LD_PIPES; p++) begin
+      compare_request |= compare_source[p] ? held[p] : '0;
+    end
+    for (int s = 0; s < SQUEUE_DEPTH; s++) begin
+      compare_request |= compare_source[LD_PIPES + s] ? slot[s] : '0;
+    end
   end
 
   assign compare_hash = compare_request.hash;
@@ -320,13 +374,12 @@ module lsq_search
   logic [GA_W-1:0]   verify_addr;
   logic              verify_clk;
   logic              merge_clk;
-  logic [DATA_W-1:0] stored_address;
+  logic [GA_W+MASK_W-1:0] stored_address;       // {mask, granule address}
   logic              address_equal;
   logic              contained;
   logic [TAG_W-1:0]  merge_lq_idx;
-  logic [MASK_W-1:0] merge_mask;
-  logic              merge_found;
-  logic              merge_match;
+  logic [1:0]        merge_status;
+  logic [MASK_W-1:0] merge_bytes;                // byte lanes that take store data
   logic [DATA_W-1:0] merge_data;
 
   // STAGE VALIDS
@@ -338,7 +391,7 @@ module lsq_search
       verify_valid <= 1'b0;
       merge_valid <= 1'b0;
     end else begin
-      compare_valid <= start;
+      compare_valid <= start_live;
       select_valid <= compare_valid && !squashed(flush_active, flush_lq_idx, compare_request.lq_idx);
       read_valid <= select_valid && !squashed(flush_active, flush_lq_idx, select_lq_idx);
       verify_valid <= read_valid && !squashed(flush_active, flush_lq_idx, read_lq_idx);
@@ -363,7 +416,7 @@ module lsq_search
   end
 
   always_comb begin
-    stored_address = address_read_data[verify_bank*DATA_W +: DATA_W];
+    stored_address = address_read_data[verify_bank*DATA_W +: GA_W+MASK_W];
     address_equal = stored_address[GA_W-1:0] == verify_addr;
     contained = (verify_mask & ~stored_address[GA_W +: MASK_W]) == '0;
   end
@@ -376,43 +429,37 @@ module lsq_search
   );
 
   always_ff @(posedge merge_clk) begin
+    logic forward;
+    forward = verify_found && address_equal && contained && verify_data_valid;
     merge_lq_idx <= verify_lq_idx;
-    merge_mask <= verify_mask;
-    merge_found <= verify_found;
-    merge_match <= address_equal && contained && verify_data_valid;
+    merge_status <= !verify_found ? FWD_NONE : forward ? FWD_FORWARD : FWD_REPLAY;
+    merge_bytes <= forward ? verify_mask : '0;
     merge_data <= data_read_data[verify_bank*DATA_W +: DATA_W];
   end
 
   // BYTE MERGE AND STATUS
-  logic merge_live;
+  // The raw reset joins the result through one gate, and only its valid needs
+  // a reset of its own, which keeps the port's fan-out small.
+  logic              merge_live;
+  logic [MASK_W-1:0] merge_lanes;
 
-  assign merge_live = merge_valid && !squashed(flush_active, flush_lq_idx, merge_lq_idx);
+  always_comb begin
+    merge_live = merge_valid && !output_rst && !squashed(flush_active, flush_lq_idx, merge_lq_idx);
+    merge_lanes = merge_live ? merge_bytes : '0;
+  end
 
   always_ff @(posedge clk) begin
-    if (output_rst) begin
-      fwd_valid <= 1'b0;
-      fwd_lq_idx <= '0;
-      fwd_status <= FWD_NONE;
-      fwd_data <= '0;
-    end else begin
-      fwd_valid <= merge_live;
-      fwd_lq_idx <= merge_live ? merge_lq_idx : '0;
-      fwd_status <= FWD_NONE;
-      fwd_data <= '0;
-      if (merge_live && merge_found) begin
-        fwd_status <= merge_match ? FWD_FORWARD : FWD_REPLAY;
-        for (int k = 0; k < MASK_W; k++) begin
-          if (merge_match && merge_mask[k]) begin
-            fwd_data[8*k +: 8] <= merge_data[8*k +: 8];
-          end
-        end
-      end
+    fwd_valid <= merge_live;
+    fwd_lq_idx <= merge_live ? merge_lq_idx : '0;
+    fwd_status <= merge_live ? merge_status : FWD_NONE;
+    for (int k = 0; k < MASK_W; k++) begin
+      fwd_data[8*k +: 8] <= merge_lanes[k] ? merge_data[8*k +: 8] : 8'h00;
     end
   end
 
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (queue_count < (SLOT_W+1)'(SQUEUE_DEPTH));
     end
   end

@@ -5,6 +5,7 @@ module lsq_signature
   input  logic                            clk,
   input  logic                            rst,
   input  logic                            scan_en,
+  input  logic                            check_enable,     // assertions armed
 
   input  logic [ST_PIPES-1:0]             insert_valid,
   input  logic [ST_PIPES*HASH_W-1:0]      insert_hash,
@@ -141,7 +142,7 @@ module lsq_signature
 
   // A removal never meets a counter that is already empty.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       for (int k = 0; k < PARTS; k++) begin
         for (int j = 0; j < CTR_ROWS; j++) begin
           assert (counter[k][j] != '0 || insert_hit[0][k][j] || insert_hit[1][k][j]

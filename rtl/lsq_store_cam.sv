@@ -5,6 +5,7 @@ module lsq_store_cam
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        scan_en,
+  input  logic                        check_enable,     // assertions armed
 
   // STORE ADDRESS AND DATA, ONE PER BANK
   input  logic [1:0]                  address_write,
@@ -39,8 +40,6 @@ module lsq_store_cam
   output logic [SQ_DEPTH-1:0]         entry_counted,
   output logic [SQ_DEPTH*HASH_W-1:0]  entry_hash
 );
-
-  localparam int BANK_ROWS = 1 << (IDX_W - 1);
 
   // ENTRY STATE
   logic [SQ_DEPTH-1:0] valid;
@@ -202,49 +201,57 @@ module lsq_store_cam
   // the ports may be removing at this edge. A store address that reuses a
   // pending entry takes the port, and the pick waits for a later cycle. The
   // removed hash is registered and reaches the counters one edge after the
-  // entry stops being counted, which can only keep a counter high.
-  localparam int ROWS = SQ_DEPTH / 2;
+  // entry stops being counted, which can only keep a counter high. Both the
+  // pick and the reused row are one-hot, so each hash read is an AND-OR.
+  localparam int ROWS = SQ_ROWS;
 
-  logic [1:0]         pick_valid;
-  logic [IDX_W-2:0]   pick_row [2];
-  logic [1:0]         reuse;
-  logic [IDX_W-2:0]   address_row [2];
-  logic [HASH_W-1:0]  bank_hash [2][ROWS];
-  logic [ROWS-1:0]    bank_pending [2];
-  logic [HASH_W-1:0]  removal_hash [2];
+  logic [ROWS-1:0]   pick [2];                   // one-hot row of each bank
+  logic [1:0]        pick_valid;
+  logic [1:0]        reuse;
+  logic [ROWS-1:0]   bank_write [2];
+  logic [ROWS-1:0]   bank_pending [2];
+  logic [HASH_W-1:0] reuse_hash [2];
+  logic [HASH_W-1:0] pick_hash [2];
+  logic [HASH_W-1:0] removal_hash [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      reuse_hash[b] = '0;
+      pick_hash[b] = '0;
       for (int r = 0; r < ROWS; r++) begin
-        bank_hash[b][r] = hash[2*r + b];
+        bank_write[b][r] = address_hit[2*r + b];
         bank_pending[b][r] = pending[2*r + b];
+        reuse_hash[b] |= bank_write[b][r] ? hash[2*r + b] : '0;
+        pick_hash[b] |= pick[b][r] ? hash[2*r + b] : '0;
       end
-      address_row[b] = address_tag[b*TAG_W + 1 +: IDX_W-1];
-      reuse[b] = address_write[b] && bank_pending[b][address_row[b]];
-      removal_hash[b] = reuse[b] ? bank_hash[b][address_row[b]] : bank_hash[b][pick_row[b]];
+      pick_valid[b] = pick[b] != '0;
+      reuse[b] = (bank_write[b] & bank_pending[b]) != '0;
+      removal_hash[b] = reuse[b] ? reuse_hash[b] : pick_hash[b];
     end
     for (int i = 0; i < SQ_DEPTH; i++) begin
-      removed[i] = reuse[i % 2] ? address_hit[i] : pick_valid[i % 2] && pick_row[i % 2] == (IDX_W-1)'(i / 2);
+      removed[i] = pick[i % 2][i / 2] && !reuse[i % 2];
     end
   end
 
+  // Lowest pending row, squashed entries first.
   always_ff @(posedge clk) begin
-    logic [BANK_ROWS-1:0] walk_squashed;
-    logic [BANK_ROWS-1:0] walk_released;
-    logic                 excluded;
-    pick_t                walk;
+    logic [ROWS-1:0] walk_squashed;
+    logic [ROWS-1:0] walk_released;
+    logic [ROWS-1:0] walk;
+    logic            below;
     for (int b = 0; b < 2; b++) begin
-      walk_squashed = '0;
-      walk_released = '0;
+      walk_squashed = bank_pending[b] & ~pick[b] & ~bank_write[b];
+      walk_released = walk_squashed;
       for (int r = 0; r < ROWS; r++) begin
-        excluded = (pick_valid[b] && pick_row[b] == (IDX_W-1)'(r))
-                || (address_write[b] && address_row[b] == (IDX_W-1)'(r));
-        walk_squashed[r] = pending[2*r + b] && squashed[2*r + b] && !excluded;
-        walk_released[r] = pending[2*r + b] && !squashed[2*r + b] && !excluded;
+        walk_squashed[r] &= squashed[2*r + b];
+        walk_released[r] &= !squashed[2*r + b];
       end
-      walk = pick_first(TREE_W'(walk_squashed != '0 ? walk_squashed : walk_released), '0, 1'b0);
-      pick_valid[b] <= walk.found && !rst;
-      pick_row[b] <= walk.index[IDX_W-2:0];
+      walk = walk_squashed != '0 ? walk_squashed : walk_released;
+      below = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        pick[b][r] <= walk[r] && !below && !rst;
+        below |= walk[r];
+      end
     end
   end
 
@@ -282,17 +289,30 @@ module lsq_store_cam
   assign entry_counted = counted;
 
   // PROTOCOL CHECKS
+  logic [ROWS-1:0] bank_valid [2];
+  logic [ROWS-1:0] bank_counted [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        bank_valid[b][r] = valid[2*r + b];
+        bank_counted[b][r] = counted[2*r + b];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert ((pending & ~counted) == '0);
       assert ((squashed & ~pending) == '0);
       assert ((valid & (~counted | pending)) == '0);
       for (int b = 0; b < 2; b++) begin
         assert (!address_write[b] || address_tag[b*TAG_W] == b[0]);
         assert (!data_write[b] || data_tag[b*TAG_W] == b[0]);
-        assert (!address_write[b] || !valid[{address_row[b], b[0]}]);
-        assert (!address_write[b] || !counted[{address_row[b], b[0]}] || pending[{address_row[b], b[0]}]);
-        assert (!pick_valid[b] || pending[{pick_row[b], b[0]}]);
+        assert ((bank_write[b] & bank_valid[b]) == '0);
+        assert ((bank_write[b] & bank_counted[b] & ~bank_pending[b]) == '0);
+        assert ((pick[b] & ~bank_pending[b]) == '0);
+        assert ((pick[b] & (pick[b] - 1'b1)) == '0);
       end
     end
   end
