@@ -110,6 +110,7 @@ module lsq
   logic         axi_clk;
   logic         axi_hold_rst;
   logic         filter_enable;
+  logic         test_reset_n;
   logic         mbist_start_toggle;
   logic         mbist_busy;
   logic         mbist_done;
@@ -662,6 +663,7 @@ module lsq
     .core_rst      (core_rst),
     .s_axi_aresetn (s_axi_aresetn),
     .scan_en       (scan_en),
+    .check_enable  (check_enable),
     .axi_clk       (axi_clk),
     .phase         (s_axi_phase),
     .axi_hold_rst  (axi_hold_rst)
@@ -714,6 +716,7 @@ module lsq
     .tap_tms            (tap_tms),
     .tap_tdi            (tap_tdi),
     .tap_tdo            (tap_tdo),
+    .test_reset_n       (test_reset_n),
     .mbist_start_toggle (mbist_start_toggle),
     .mbist_busy         (mbist_busy),
     .mbist_done         (mbist_done),
@@ -729,6 +732,7 @@ module lsq
     .clk               (clk),
     .core_rst          (core_rst),
     .tap_trst_n        (tap_trst_n),
+    .test_reset_n      (test_reset_n),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .start_toggle      (mbist_start_toggle),

@@ -4,6 +4,7 @@ module lsq_clock_divider (
   input  logic core_rst,
   input  logic s_axi_aresetn,
   input  logic scan_en,
+  input  logic check_enable,
   output logic axi_clk,
   output logic phase,
   output logic axi_hold_rst
@@ -13,6 +14,8 @@ module lsq_clock_divider (
   logic divider_stop;
   logic gate_open;
   logic hold_first_edge;
+  logic phase_seen;         // last edge was an axi_clk edge, or the divider was stopped
+  logic aresetn_seen;
 
   // AXI RESET IN CLK
   // The port is a level here, and while axi_clk is stopped it may change at any clk edge.
@@ -58,6 +61,20 @@ module lsq_clock_divider (
       axi_hold_rst <= hold_first_edge;
       hold_first_edge <= 1'b0;
     end
+  end
+
+  // AXI RESET TIMING
+  // The constraints give the synchroniser's first stage two clk periods from s_axi_aresetn, which
+  // holds only if the port moves just after axi_clk edges while the divider runs.
+  always_ff @(posedge clk) begin
+    if (check_enable && !divider_stop && !phase_seen) begin
+      assert (s_axi_aresetn == aresetn_seen);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_seen <= phase | divider_stop;
+    aresetn_seen <= s_axi_aresetn;
   end
 
 endmodule

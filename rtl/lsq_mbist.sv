@@ -3,6 +3,7 @@ module lsq_mbist (
   input  logic         clk,
   input  logic         core_rst,
   input  logic         tap_trst_n,
+  input  logic         test_reset_n,
   input  logic         scan_mode,
   input  logic         scan_en,
 
@@ -58,7 +59,7 @@ module lsq_mbist (
   // RESET FROM THE TAP
   lsq_reset_sync u_reset_sync (
     .clk         (clk),
-    .async_rst_n (tap_trst_n),
+    .async_rst_n (test_reset_n),
     .scan_mode   (scan_mode),
     .test_rst_n  (tap_trst_n),
     .rst_n_out   (engine_rst_n)

@@ -7,6 +7,7 @@ module lsq_tap (
   output logic       tap_tdo,
 
   // MEMORY BIST
+  output logic       test_reset_n,        // TRST as a tap_tck register, for the engine
   output logic       mbist_start_toggle,
   input  logic       mbist_busy,
   input  logic       mbist_done,
@@ -73,6 +74,18 @@ module lsq_tap (
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state;
+    end
+  end
+
+  // TEST RESET FOR THE ENGINE
+  // The engine's reset synchroniser takes TRST from this flop rather than from the port, so that
+  // its clear is timed from a tap_tck register. It follows the port at once and releases at the
+  // first tap_tck edge after the port does.
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      test_reset_n <= 1'b0;
+    end else begin
+      test_reset_n <= 1'b1;
     end
   end
 

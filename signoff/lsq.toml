@@ -24,3 +24,53 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start_toggle"]
+to = ["u_mbist.u_start_sync.first_stage"]
+gated_by = ["u_mbist.u_reset_sync.second_stage"]
+reason = "MBIST start request, a level toggled on tap_tck once per Update-DR"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.busy"]
+to = ["u_tap.u_busy_sync.first_stage"]
+reason = "MBIST busy flag into the TAP, which qualifies the status capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.done", "u_mbist.refused", "u_mbist.fail*"]
+to = ["u_tap.dr_shift*"]
+reason = "MBIST status is held while busy and captured only while the synchronised busy is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_tap.test_reset_n"]
+to = ["u_mbist.u_reset_sync.*"]
+modes = ["func"]
+reason = "TRST, held in a tap_tck flop, clears the MBIST engine's reset synchroniser at once and is released after two clk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+to = ["u_tap.*"]
+reason = "TRST clears the TAP at once and is released while TMS is high, so Test-Logic-Reset holds whichever tap_tck edge comes first"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the MBIST engine reset comes straight from the port, since its synchroniser is not scanned"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wdata*", "s_axi_wstrb*"]
+reason = "the register map reads only CTRL bits 1:0 under byte strobe 0, and protection is not checked"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is constant"
