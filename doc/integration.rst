@@ -90,14 +90,15 @@ Core
 The core keeps the rules of the interface specification (section Rules for the core and the cache). In
 practice they ask the following of its control logic.
 
-* Store allocation counts free entries from ``cmt_release`` and sends a reused entry's address or data only
-  from the cycle after the release shows it.
+* Store allocation covers the block's store-queue depth (interface specification, section Conventions),
+  counts free entries from ``cmt_release``, and sends a reused entry's address or data only from the cycle
+  after the release shows it.
 * The load commit logic knows, for each load, when the address of its youngest older store arrived, and
   holds the commit until the squash window after it has passed.
 * The flush logic keeps the flush contract of the interface specification (section Flush), including the
   results that may still name squashed loads just after a flush.
 * A REPLAY answer, from the check or from the search, means the load is sent again.
-* After a core reset the core's tags restart at 0, like the block's pointers.
+* After a core reset the core's tag counters restart where the block's pointers do.
 
 Cache
 -----
@@ -132,8 +133,9 @@ TAP
 
 Memory test
    With ``rst_n`` held low, load ``MBIST_START`` and pass a 1 through Update-DR. Then load
-   ``MBIST_STATUS`` and capture it until ``DONE`` is set, and read ``PASS`` and the ``FAIL`` bits. Keep
-   ``rst_n`` low until then, or the run is aborted.
+   ``MBIST_STATUS`` and capture it until ``BUSY`` is clear. ``DONE`` with ``PASS`` reports a passing run
+   and the ``FAIL`` bits name the failing macros, while ``REFUSED`` means that the start was refused or the
+   run aborted. Keep ``rst_n`` low until then, or the run is aborted.
 
 The scan and memory-test simulations on the final netlist are part of the hand-off and have not been run
 yet.

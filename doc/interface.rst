@@ -25,17 +25,23 @@ Stages
    during the next cycle, and so on. E(1) is the edge that ends its cycle 1.
 
 Tags
-   An SQ or LQ index is 8 bits, {wrap, entry[6:0]}. Store entries run from 0 to ``SQ_DEPTH`` - 1 and load
-   entries from 0 to 95. After the last entry the next tag is entry 0 with the wrap bit inverted.
-   ``SQ_DEPTH`` is 96, and may be set to another even value from 64 to 128 (``lsq_pkg``).
+   An SQ or LQ index is 8 bits, {wrap, entry[6:0]}. The store queue has ``SQ_DEPTH`` = 64 entries
+   (``lsq_pkg``), so store entries run from 0 to 63 and bit 6 of a store tag's entry field is always 0.
+   Load entries run from 0 to 95. After the last entry the next tag is entry 0 with the wrap bit
+   inverted, so store tags wrap after entry 63 and load tags after entry 95.
 
 Age
    Tag *a* is older than tag *b* (``lsq_pkg::tag_older``) when their wrap bits are equal and *a* has the
    lower entry number, or when their wrap bits differ and *a* has the higher entry number. The rule holds
-   for tags less than one queue length apart. When a stored entry is compared with a boundary (a load's SQ
-   boundary, a store's LQ boundary, or a flush tag), the entry can be a full queue length older than the
-   boundary, because the queue may be full. An entry in the boundary's own slot with the other wrap bit is
-   therefore older than the boundary (``lsq_pkg::tag_precedes``).
+   for tags less than one queue length apart.
+
+Boundaries
+   A stored entry compared with a boundary (a load's SQ boundary, a store's LQ boundary or a flush tag) can
+   be a full queue length older than the boundary, because the queue may be full. Every such compare
+   therefore uses ``lsq_pkg::tag_precedes``: tag *a* precedes boundary *b* when their wrap bits are equal
+   and *a* has the lower entry number, or when their wrap bits differ and *a* has an equal or higher entry
+   number. An entry in the boundary's own slot with the other wrap bit precedes it, and the boundary's own
+   tag does not.
 
 Addresses
    Physical addresses are 48 bits. Every access is naturally aligned and lies in one 8-byte granule, so
@@ -210,6 +216,10 @@ East edge
      - 0.555
      - The cache takes both valid lanes in this cycle.
 
+While ``fwd_valid`` is low, ``fwd_lq_idx``, ``fwd_status`` and ``fwd_data`` are zero, and while
+``fwd_squash_valid`` is low, ``fwd_squash_lq_idx`` is zero. A lane of ``fwd_chk_status`` whose valid is low
+carries no meaning. A drain lane that is not valid holds stale address, mask and data.
+
 South edge
 ~~~~~~~~~~
 
@@ -298,7 +308,7 @@ South edge
      - 1.110 ``axi_clk``
      - Read data channel: ``rvalid`` out, ``rready`` in, ``rdata`` out, ``rresp`` out.
 
-The protection inputs ``s_axi_awprot`` and ``s_axi_arprot`` change no access.
+The protection inputs ``s_axi_awprot`` and ``s_axi_arprot`` are accepted and ignored.
 
 North edge
 ~~~~~~~~~~
@@ -401,18 +411,20 @@ and the core uses the cache's data.
 Search admission
 ~~~~~~~~~~~~~~~~
 
-One search starts in each cycle. At every edge, if the search queue holds an entry, its head (the oldest
-arrival) starts its search, which means that it enters the compare stage. Otherwise the oldest (by LQ tag)
-positive load in cycle 1 starts directly. The remaining positive loads in cycle 1 are offered to the queue,
-oldest first.
+At most one search starts in each cycle. At every edge, if the search queue holds an entry, its head (the
+oldest arrival) leaves the queue. A live head starts its search, which means that it enters the compare
+stage. A dead head (section Flush) uses up the edge, and no arriving load starts in its place. Only when
+the queue is empty does the oldest (by LQ tag) positive load in cycle 1 start directly. The remaining
+positive loads in cycle 1 are offered to the queue, oldest first.
 
 The queue has 8 slots and is served strictly in arrival order, with loads that arrive in one cycle taken
-oldest first. An ordinary load is admitted only if at least two slots are free before it, counting the loads
-admitted ahead of it at this edge and the head that leaves at this edge, so that it leaves one slot free.
-The load whose LQ tag equals the LQ head is admitted if one slot is free. The LQ head is the oldest
-uncommitted load. It is tag 0 after a core reset and advances by ``cmt_ld_count``. This rule gives the
-oldest load a search whenever it is positive, and bounds every admitted load's wait, so that a load that
-arrives in cycle *a* starts its compare no later than cycle *a* + 10.
+oldest first. A load is admitted only while at least two slots are free before it, after the head has left
+at this edge and the loads ahead of it at this edge have been admitted, so that it leaves one slot free.
+The others get REPLAY. Since the head leaves at every edge, the queue never holds more than seven loads,
+and the oldest positive load that arrives in a cycle always starts directly or is admitted. The oldest
+uncommitted load is always the oldest load of its own cycle, so it gets a search whenever it is positive.
+An admitted load has at most six loads ahead of it, so a load that arrives in cycle *a* starts its compare
+no later than cycle *a* + 9.
 
 A queued load runs the stages of cycles 2 to 7 later, from the cycle after it leaves the queue.
 
@@ -420,10 +432,10 @@ Search
 ~~~~~~
 
 In the compare cycle an SQ CAM entry matches when it is valid, its hash equals the load's, the byte masks
-overlap, and its tag is older than the load's SQ boundary, by the boundary rule of section Conventions. One
-cycle later the youngest match older than the boundary is selected (the match nearest below the boundary in
-age order), and its data-valid bit is sampled. The sample takes the bit's value during that cycle, so store
-data written at the sampling edge itself is too late for that search.
+overlap, and its tag precedes the load's SQ boundary (section Conventions, Boundaries). One cycle later the
+youngest match is selected (the match nearest below the boundary in age order), and its data-valid bit is
+sampled. The sample takes the bit's value during that cycle, so store data written at the sampling edge
+itself is too late for that search.
 
 .. list-table:: Search results
    :header-rows: 1
@@ -448,8 +460,8 @@ data written at the sampling edge itself is too late for that search.
      - REPLAY
      - 0
 
-A positive load that finds the queue empty and the port free gets its ``fwd_*`` result in cycle 7, the
-uncontended latency.
+A positive load that finds the search queue empty, dead entries included, gets its ``fwd_*`` result in
+cycle 7, the uncontended latency.
 
 Store pipes
 -----------
@@ -462,8 +474,8 @@ Store-address pipe *b* and store-data pipe *b* carry only entries with entry[0] 
 ``sta`` cycle 1
    At E(1) the SQ CAM entry is written with valid, wrap, hash and mask, and the entry becomes counted. The
    four counters of its hash get an insert at E(1). Both address copies of bank *b* are written. If the
-   entry's pending bit is set (a reuse before its old hash left the signature), the bank's removal port
-   removes the old hash in this cycle, and the old hash is read before it is overwritten.
+   entry's old hash is still owed to the signature (a reuse before its removal), the bank's removal port
+   chooses it in this cycle (section Signature), and the old hash is read before it is overwritten.
 
 ``std`` cycle 0 and 1
    The data is sampled in cycle 0. Both data copies of bank *b* are written at E(1), and the entry's
@@ -484,8 +496,8 @@ Ordering check
      - Store-address pipe
    * - 2
      - Compare with the LQ CAM. An entry matches when it is valid, its hash equals the store's, the masks
-       overlap, and its LQ tag is not older than the store's LQ boundary (the load is younger than the
-       store).
+       overlap, and its LQ tag does not precede the store's LQ boundary (section Conventions, Boundaries),
+       which means that the load is younger than the store.
    * - 3
      - Oldest matching load per store, the first at or after the boundary in age order.
    * - 4
@@ -493,34 +505,58 @@ Ordering check
    * - 5
      - ``fwd_squash_valid`` = 1 with ``fwd_squash_lq_idx`` = the oldest load to squash.
 
-Since a load commits only after the addresses of all older stores have arrived, every load younger than an
-arriving store is uncommitted, and ``fwd_squash`` never names a committed load.
+A load's LQ CAM entry is cleared when the load commits, counted in order from the LQ head by
+``cmt_ld_count``, as well as by a flush. The LQ head is the oldest uncommitted load. ``fwd_squash``
+therefore never names a committed load.
 
 Signature
 ---------
 
 The check reads a counting signature of four partitions of 64 four-bit counters. Partition *k* is indexed by
 ``hash[6k +: 6]`` (``lsq_pkg::signature_hash``). Its rules decide which loads get CLEAR, so a reference
-model keeps the counters exactly.
+model keeps the counters, within the freedom that the removal timing leaves.
 
-* Each counter takes up to two inserts a cycle (store-address pipes, cycle 1) and up to two removals (one
-  removal port per bank).
-* Below 15 the new value is the old value plus inserts minus removals, and a result of 15 or more gives
-  15. An insert and a removal of one counter in one cycle therefore net out.
-* A counter at 15 is saturated. It holds 15 and ignores inserts and removals.
-* At any edge where no entry is counted, no entry is pending and no store-address pipe is in cycle 1,
-  every counter is cleared to zero (the empty clear). Counters that are not saturated are zero then
-  anyway.
-* Each SQ entry has a counted bit (set by its insert, cleared by its removal) and a pending bit (a removal
-  is owed). Release, flush and reuse set pending only on a counted entry.
-* Each bank's removal port serves one entry a cycle. First comes a reuse in this cycle, else the pending
-  squashed entry with the lowest entry number, else the pending released entry with the lowest entry
-  number. A removal decrements the four counters of the entry's stored hash (saturated counters ignore it)
-  and clears counted and pending at the same edge. Squashed entries therefore leave at up to two a cycle,
-  which is the flush walk.
+* Each counter takes up to two inserts a cycle (store-address pipes, at E(1)) and up to two subtractions
+  (one removal port per bank).
+* Below 15 the new value is the old value plus inserts minus subtractions, and a result of 15 or more
+  gives 15. An insert and a subtraction of one counter at one edge therefore net out.
+* A counter at 15 is saturated. It holds 15 and ignores inserts and subtractions.
+* Each SQ entry has a counted bit (set by its insert) and a pending bit (a removal is owed). Release, flush
+  and reuse set pending only on a counted entry.
 
-The invariant, asserted in the RTL: a counter is never zero while a counted entry hashes to it, and a
-counter that is not saturated equals the number of counted entries that hash to it.
+Removal
+~~~~~~~
+
+Each bank's removal port serves at most one removal a cycle while any is owed. It chooses a reuse first,
+then the pending squashed entry with the lowest entry number, then the pending released entry with the
+lowest entry number. A removal chosen in cycle *c* clears the entry's counted and pending bits at E(*c*),
+and its stored hash is subtracted from the four counters at E(*c* + 1), so lookups from cycle *c* + 2 on
+no longer see it. Saturated counters ignore the subtraction.
+
+A released or squashed entry owed from E(*o*) is chosen no earlier than cycle *o* + 1. A reuse by a store
+address whose cycle 1 is cycle *x* is chosen in cycle *x*. Otherwise the cycle is free within one bound:
+every owed removal is subtracted by E(*o* + 2 + *n*). Here *n* counts the removals of its bank owed at
+E(*o*), itself included, and the removals of its bank owed later that are chosen before it (every reuse
+that arrives before it is chosen, and any entry that comes before it in the order above). Squashed entries
+therefore leave at up to two a cycle, which is the flush walk.
+
+A lookup in cycle *o* + 2 or earlier still sees the removed hash, and a lookup from cycle *o* + 3 + *n* on
+no longer sees it. In the cycles between, a lookup may or may not see it, and either check result is
+correct. No load's check is CLEAR while a store that is counted, or whose removal has not yet been
+subtracted, hashes to all four of its counters.
+
+Empty clear
+~~~~~~~~~~~
+
+Every counter is cleared to zero at E(*c* + 1) after a cycle *c* in which no entry is counted or owed, no
+removal is in flight (chosen and not yet subtracted), and no store-address pipe is in cycle 1, provided
+that no store-address pipe is in cycle 1 in cycle *c* + 1 either. A store-address pipe in cycle 1 blocks
+the clear even when a flush cancels it. Counters that are not saturated are zero then anyway, so only
+saturated counters notice the clear.
+
+The invariant, asserted in the RTL: a counter is never zero while a counted entry, or an entry whose removal
+has not yet been subtracted, hashes to it, and a counter that is not saturated equals the number of such
+entries that hash to it.
 
 Commit, drain and release
 -------------------------
@@ -546,8 +582,9 @@ Release
 Flush
 -----
 
-``flush_valid`` in cycle *t* squashes every store whose tag is not older than ``flush_sq_idx`` and every
-load whose tag is not older than ``flush_lq_idx``. The flush is registered at E(*t*) and acts at E(*t* + 1).
+``flush_valid`` in cycle *t* squashes every store whose tag does not precede ``flush_sq_idx`` and every
+load whose tag does not precede ``flush_lq_idx`` (section Conventions, Boundaries). The flush is registered
+at E(*t*) and acts at E(*t* + 1).
 
 .. list-table:: Flush against each stage
    :header-rows: 1
@@ -556,8 +593,8 @@ load whose tag is not older than ``flush_lq_idx``. The flush is registered at E(
    * - What holds a squashed tag
      - Outcome
    * - SQ entry in range
-     - Valid and data-valid cleared at E(*t* + 1). A counted entry becomes pending (squashed) and leaves the
-       signature through the removal ports.
+     - Valid and data-valid cleared at E(*t* + 1). A counted entry becomes pending (squashed) at that edge
+       and leaves the signature through the removal ports (section Signature).
    * - LQ CAM entry in range
      - Cleared at E(*t* + 1).
    * - Search-queue slot holding a squashed load
@@ -594,7 +631,7 @@ Where requests meet
    * - A load and a younger store to one granule, in any cycles
      - No interaction. The order is free.
    * - Two stores to one granule in one cycle (one per pipe)
-     - Both are inserted, and a later load selects the younger of them that is older than its boundary.
+     - Both are inserted, and a later load selects the younger of them that precedes its boundary.
    * - Several loads in one cycle
      - Independent checks. A positive load starts directly only when the queue is empty, and the others
        are offered to the queue oldest first.
@@ -604,14 +641,18 @@ Where requests meet
      - The search sees data-valid clear and returns REPLAY.
    * - Two ordering checks with matches in one cycle
      - The older of the two candidates is squashed, one ``fwd_squash`` in that cycle.
-   * - Insert and removal of one counter in one cycle
+   * - Insert and subtraction of one counter at one edge
      - They net out below 15. A saturated counter ignores both.
    * - Reuse, squashed and released removals in one bank
-     - One a cycle, in the order reuse, squashed (lowest entry), released (lowest entry).
+     - One chosen a cycle, in the order reuse, squashed (lowest entry), released (lowest entry), each
+       within the bound of section Signature.
    * - Insert and the empty clear
-     - Never at one edge, since the clear needs no ``sta`` in cycle 1.
+     - Never at one edge, since a store address in cycle 1 blocks the clear, even a cancelled one.
    * - A positive load finds the search queue too full
-     - REPLAY in cycle 2, unless it is the LQ head, which is admitted when one slot is free.
+     - REPLAY in cycle 2 (section Search admission).
+   * - A positive load arrives while the only queue entry is dead
+     - The dead head uses the edge. The load is queued and starts one edge later than it would have
+       from an empty queue.
    * - Commit and flush in one cycle
      - The order is free. The committed stores are never in the squashed range.
    * - Commit while the drain waits on ``drn_ready``
@@ -638,9 +679,11 @@ Core reset
 ``rst_n`` is registered once at the top (the rst register), and the core logic uses that register as a
 synchronous reset. If ``rst_n`` is low in some cycle and first high again in cycle *t*, the core logic is
 still reset at E(*t*) and every core port accepts a transfer from cycle *t* + 1 on. A transfer in cycle *t*
-or earlier, while ``rst_n`` is low or in cycle *t*, is ignored. All core outputs (``fwd_*``, ``drn_valid``,
-``cmt_release``) are low from the cycle after the first cycle in which ``rst_n`` is low until traffic
-resumes.
+or earlier, while ``rst_n`` is low or in cycle *t*, is ignored.
+
+The output registers are also reset by ``rst_n`` straight from the port. If ``rst_n`` is first sampled low at
+E(*t*), every ``fwd_*`` output, ``drn_valid`` and ``cmt_release`` are low from cycle *t* + 1 until traffic
+resumes. ``drn_addr``, ``drn_mask`` and ``drn_data`` are not reset.
 
 A core reset clears every SQ entry (valid, data-valid, counted and pending), the signature counters, the LQ
 CAM, the search queue, every pipeline stage, the drain buffers and the event counters. The commit, drain and
@@ -660,10 +703,12 @@ Both resets
 
 While ``rst_n`` and ``s_axi_aresetn`` are both asserted, with ``s_axi_aresetn`` seen in the ``clk`` domain
 through a two-flop synchroniser, the clock divider is initialised: ``axi_clk`` is held low and
-``s_axi_phase`` is 0. When either is released, ``axi_clk`` restarts, and the AXI registers are held in reset
-through the first two rising edges of ``axi_clk`` after the restart, so that they are reset whichever reset
-is released first. The first accepting AXI cycle is therefore never earlier than the one that ends with the
-third rising edge after the restart. The outside finds the restart on ``s_axi_phase``.
+``s_axi_phase`` is 0. When either is released, ``axi_clk`` restarts. The AXI registers are held in reset at
+the first two rising edges of ``axi_clk`` after the restart, so that they are reset whichever reset is
+released first, and they leave reset at the third. As after an AXI reset alone, the ready outputs are
+registered at the edge that ends the reset, so the first edge that can accept a request is the fourth
+rising edge after the restart. If ``s_axi_aresetn`` is first sampled high later, at edge A, the first
+accepting edge is the one after A. The outside finds the restart on ``s_axi_phase``.
 
 Test reset
 ~~~~~~~~~~
@@ -686,8 +731,8 @@ released after two ``clk`` edges). It does not touch the core or the AXI logic.
    * - ``s_axi_aresetn`` first sampled high at ``axi_clk`` edge A, ``axi_clk`` running
      - The AXI cycle after A.
    * - Either reset after both were asserted
-     - ``axi_clk`` restarts. AXI requests from the cycle after the later of A and the second ``axi_clk``
-       edge after the restart. Core ports as for ``rst_n``.
+     - ``axi_clk`` restarts. An AXI request is taken at the fourth ``axi_clk`` rising edge after the
+       restart, or at the edge after A if that is later. Core ports as for ``rst_n``.
    * - ``tap_trst_n``
      - TMS from the second ``tap_tck`` rising edge after the release, TMS high at the first.
 
@@ -713,6 +758,7 @@ outstanding write and one outstanding read.
      - ``STATUS``
      - RO
      - [0] ``QUEUE_EMPTY``: no counted and no pending entry. [1] ``SATURATED``: a counter is at 15.
+       Both bits lag the queue state by one ``clk`` cycle.
    * - 0x10
      - ``EVT_LOADS``
      - RO
@@ -740,11 +786,11 @@ outstanding write and one outstanding read.
    * - 0x28
      - ``EVT_DRAIN``
      - RO
-     - Stores transferred on ``drn_*``.
+     - Stores transferred on ``drn_*``, counted one cycle after the transfer.
    * - 0x2C
      - ``EVT_FLUSH``
      - RO
-     - Cycles with ``flush_valid`` sampled.
+     - Cycles with ``flush_valid`` sampled, counted one cycle after the flush cycle.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -756,14 +802,20 @@ outstanding write and one outstanding read.
    * - Mapped offset
      - Register value, OKAY
      - OKAY. Writes to RO registers are ignored.
-   * - Any other offset
+   * - Any other offset, unaligned offsets included
      - 0, SLVERR
      - Ignored, SLVERR
 
-``CTRL`` bits are written only when ``wstrb[0]`` is 1. Event counters are 32 bits wide and wrap. They count
-in ``clk``, in the port cycle of the event, are reset by ``rst_n`` and not by ``s_axi_aresetn``, and are
-exact when read after four idle cycles. A ``FILTER_EN`` write acts on loads whose cycle 1 comes at least two
-``clk`` cycles after the write is taken. A load whose cycle 1 comes earlier may see either value.
+``CTRL`` bits are written only when ``wstrb[0]`` is 1. Below, A is the ``clk`` cycle that ends with the
+``axi_clk`` edge at which a write is taken.
+
+* Event counters are 32 bits wide and wrap. They count in ``clk`` and are reset by ``rst_n``, not by
+  ``s_axi_aresetn``. An event is counted in the port cycle of the event, except for ``EVT_DRAIN`` and
+  ``EVT_FLUSH`` as stated above. A counter is exact when read after four idle cycles.
+* A ``CLEAR_EVENTS`` write clears every event counted in cycle A or earlier and keeps those counted from
+  cycle A + 1 on. An event counted in the cycle of the clear is therefore lost.
+* A ``FILTER_EN`` write acts on every load whose cycle 1 is cycle A + 2 or later. Loads whose cycle 1 is
+  A or earlier see the old value, and a load whose cycle 1 is A + 1 may see either.
 
 Handshake
    ``AWREADY`` and ``WREADY`` are high together, when no write response is pending and the port is not in
@@ -779,7 +831,8 @@ Test-access port and memory test
 --------------------------------
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 4'b0001. TDO changes on the
-falling edge of ``tap_tck``. The block has no boundary-scan register.
+falling edge of ``tap_tck`` and is 0 outside the Shift-IR and Shift-DR states. The block has no
+boundary-scan register.
 
 .. list-table::
    :header-rows: 1
@@ -835,11 +888,19 @@ forwarding and 1 for drain, bank 0 for even and 1 for odd entries.
 A start request crosses to ``clk`` through a synchroniser. If the core is in reset (the rst register is
 asserted), the engine runs March C- on all eight macros in parallel at ``clk`` speed, through the macro
 wrappers' test ports, and then sets ``DONE``, ``PASS`` and ``FAIL``. The sequence is {w0} up(r0,w1)
-up(r1,w0) down(r0,w1) down(r1,w0) {r0}, with solid backgrounds. If the core is not in reset, the start is
-refused: ``REFUSED`` is set and nothing runs. If ``rst_n`` is released during a run, the run stops and
-``REFUSED`` is set, and the core ports accept transfers as after any core reset. The status crosses back to
-``tap_tck`` as held data, qualified by synchronised ``DONE`` and ``BUSY``. The engine and its synchronisers
-are reset from ``tap_trst_n``, never by ``rst_n``.
+up(r1,w0) down(r0,w1) down(r1,w0) {r0}, with solid backgrounds, over all 64 rows. The status bits follow
+these rules.
+
+* A start while a run is in progress is ignored.
+* An accepted start clears ``DONE``, ``PASS``, ``FAIL`` and ``REFUSED``. While the run is busy the status
+  reads 12'h001, ``BUSY`` alone.
+* A start while the core is not in reset is refused. Nothing runs, ``REFUSED`` is set, and ``DONE``,
+  ``PASS`` and ``FAIL`` keep the values of the last run.
+* If ``rst_n`` is released during a run, the run is aborted. ``REFUSED`` is set, ``DONE`` stays 0 and
+  ``FAIL`` keeps the bits found so far. The core ports accept transfers as after any core reset.
+
+The status crosses back to ``tap_tck`` as held data, qualified by synchronised ``DONE`` and ``BUSY``. The
+engine and its synchronisers are reset from ``tap_trst_n``, never by ``rst_n``.
 
 Rules for the core and the cache
 --------------------------------
@@ -851,7 +912,8 @@ Core
 
 * Stores and loads are allocated in order. At most ``SQ_DEPTH`` stores are allocated and not released, and
   at most 96 loads are uncommitted.
-* After a core reset the core allocates from tag 0, since the LSQ's pointers and LQ head restart there.
+* After a core reset the core restarts its SQ and LQ tags at entry 0 with wrap 0, where the LSQ's
+  pointers and LQ head restart.
 * Each allocated store gets one ``sta`` and one ``std``, in any order and any cycle, but not in the cycle
   in which ``cmt_release`` frees its entry for this allocation.
 * A load is sent again only after its previous answer: a CLEAR or REPLAY check, or a ``fwd_*`` result.

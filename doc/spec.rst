@@ -28,10 +28,16 @@ documents differ.
 Store-queue depth
 -----------------
 
-The store queue holds ``SQ_DEPTH`` entries. It is planned at 96 and set after the first synthesis to the
-even value from 64 to 128 that brings the placed cells nearest 50,000, weighed against the filter's search
-demand (section Filter false positives). The value must be even so that consecutive tags always alternate
-banks across the wrap. The load-ordering CAM has 96 entries whatever the depth.
+The store queue holds ``SQ_DEPTH`` = 64 entries. The depth was planned at 96, to be set after the first
+synthesis to the even value from 64 to 128 that brings the placed cells nearest 50,000. The first synthesis
+at 96 gave about 81,000 cells against that target. The requirements fix the other main sizes (the
+signature, the 96-entry load-ordering CAM and the eight macros), so the store-queue depth is the only size
+that can be turned down, and we set it to the lowest accepted value. The smaller queue also cuts the
+filter's false positives, so that loads that alias nothing ask for about half of the search port (section
+Filter false positives).
+
+The depth must be even so that consecutive tags always alternate banks across the wrap. At 64, store tags
+wrap after entry 63, and each bank holds 32 entries.
 
 Units
 -----
@@ -61,11 +67,11 @@ Every module is in a file of its own, and every name starts with ``lsq_``.
        youngest-older select. Removal select per bank.
    * - ``lsq_search``
      - ``u_search``
-     - Search queue and admission (which tracks the LQ head), macro read, full compare, byte merge,
-       result format.
+     - Search queue and admission, macro read, full compare, byte merge, result format.
    * - ``lsq_load_cam``
      - ``u_load_cam``
-     - 96-entry load-ordering CAM, two store checks a cycle, oldest-younger select, squash.
+     - 96-entry load-ordering CAM, two store checks a cycle, oldest-younger select, squash. Tracks the LQ
+       head and clears committed loads.
    * - ``lsq_drain``
      - ``u_drain``
      - Commit pointer, two drains a cycle to the cache, release delay.
@@ -115,7 +121,8 @@ A load that overlaps no in-flight store still gets a positive check when each of
 non-zero through other stores. With *n* distinct granules counted, and the four indices taken as independent
 and uniform over 64 counters, a partition's counter for such a load is non-zero with probability :math:`p =
 1-(1-1/64)^{n}`, and the check is positive with probability :math:`p^{4}`. With three loads a cycle, the
-search demand of a stream of such loads is three times the positive rate.
+search demand of a stream of such loads is three times the positive rate. A full queue of distinct granules
+counts *n* = ``SQ_DEPTH``, and we give the planned and largest depths for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +132,7 @@ search demand of a stream of such loads is three times the positive rate.
      - Counter non-zero
      - Check positive
      - Searches a cycle
-   * - 64
+   * - 64 (chosen depth)
      - 0.635
      - 0.163
      - 0.49
@@ -138,13 +145,18 @@ search demand of a stream of such loads is three times the positive rate.
      - 0.564
      - 1.69
 
-At the planned depth of 96, with the queue full of distinct granules, non-aliasing loads alone ask for 1.11
-searches a cycle from a port that serves one. The search queue then fills and the excess gets REPLAY, which
-the core sends again. At 64 entries the demand is under half the port. The end-around carry leaves 63
-residues rather than 64, which raises the rates slightly (0.379 positive at 96). The ``random`` run measures
-the clear rate and the replays. The filter structure is fixed by the requirements, so this rate weighs only
-on the choice of ``SQ_DEPTH``. The workload's search goal is measured on an aliasing stream in which every
-load searches.
+At the chosen depth of 64, non-aliasing loads alone ask for about 0.5 searches a cycle, half of what the
+one port serves. At 96 they would ask for 1.11 searches a cycle, more than the port serves, so the search
+queue would fill and the excess would get REPLAY. At 128 the demand would be 1.69. The hash is not quite
+uniform, because the end-around carry makes index 0 rare in every partition. Taken with the index
+distribution of the hash itself, the positive rate is 0.168 at 64, or 0.50 searches a cycle (0.378 at 96
+and 0.574 at 128).
+
+The ``random`` run measures this on non-aliasing loads with the queue held full. It prints a clear rate of
+0.832 (0.168 positive) over 4,500 checks with 61.4 stores counted on average, and no replays. The hash's
+distribution predicts 0.153 positive at that count, so the measured rate is slightly higher than the
+estimate. The filter structure is fixed by the requirements, so this rate weighs only on the choice of
+``SQ_DEPTH``. The workload's search goal is measured on an aliasing stream in which every load searches.
 
 Pipeline
 --------
@@ -218,17 +230,20 @@ is an estimate.
      - Drain
      - As above
 
-Each kind and copy exists for the even and the odd bank. Entry *i* is row *i*/2 of bank *i* mod 2, so 64
-rows hold up to 128 entries. Bits [63:53] of the address word are unused. Because consecutive tags alternate
+Each kind and copy exists for the even and the odd bank. Entry *i* is row *i*/2 of bank *i* mod 2, so the
+64 entries use rows 0 to 31 of each macro. Rows 32 to 63 are written and read only by the memory test,
+which covers all 64. Bits [63:53] of the address word are unused. Because consecutive tags alternate
 banks, each store pipe writes only its own bank and the two drain lanes always read one even and one odd
 entry, so no macro port is asked for twice in a cycle. The search reads the two forwarding copies of one
 bank.
 
 The wrapper ``lsq_sram_64x64`` gates the write clock with the write enable and the read clock with the read
-enable, and multiplexes the memory-test port in front of the macro. Read data is valid in the cycle after
-the read enable. Write masks are tied to all ones. The kit's Verilog model has the wrong ports, so we keep
-our own behavioural model, written from the LEF's pin names, for simulation only. In it, a read of the row
-written at the same edge returns the old contents.
+enable, and multiplexes the memory-test port in front of the macro. The memory-test engine drives that port
+only while it is busy and the core is in reset, so an aborted run hands the macros back to the core at once.
+Read data is valid in the cycle after the read enable. Write masks are tied to all ones. The kit's Verilog
+model has the wrong ports, so we keep our own behavioural model, written from the LEF's pin names, for
+simulation only. In it, a read and a write of one row at one edge return the old contents, and the design
+never relies on that result.
 
 The Liberty view gives 218 ps clock-to-output and 50 ps setup and hold, and sign-off adds a 10% derate (240
 ps and 55 ps). Each macro has 78 driven inputs (write enable, 6 write-address bits, 64 data bits, read
@@ -280,9 +295,11 @@ Resets
 
 Scanned flops use synchronous reset, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` and
 ``s_axi_aresetn`` both come from the core's reset controller with input budgets. The core logic is reset
-from the rst register, and the AXI registers from ``s_axi_aresetn`` or from the divider's hold after a
-restart. The divider is never stopped or sped up by one domain's reset alone, since a divider held by
-``rst_n`` would either stop ``axi_clk`` or pass every ``clk`` edge to registers timed for 2.222 ns.
+from the rst register, and its output registers also from ``rst_n`` at the port, so that the outputs fall
+one cycle sooner (interface specification, section Resets). The AXI registers are reset from
+``s_axi_aresetn`` or from the divider's hold after a restart. The divider is never stopped or sped up by
+one domain's reset alone, since a divider held by ``rst_n`` would either stop ``axi_clk`` or pass every
+``clk`` edge to registers timed for 2.222 ns.
 
 The TAP's flops are ``DFFASRHQN`` cells, kept out of the scan chains and cleared directly by ``tap_trst_n``.
 Their release is not synchronised, so that no TMS bit after the release is lost, and TMS held high across
@@ -315,6 +332,28 @@ Crossings
      - Port to ``tap_tck`` flops
      - Direct asynchronous clear. Safe because TMS is high at the release.
 
+Paths between ``clk`` and ``axi_clk`` need no exception. The crossings need the following, each written
+with its reason in the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Exception
+     - Reason
+   * - Multicycle, setup 2 and hold 1, from port ``s_axi_aresetn`` to the divider's synchroniser on
+       ``clk``
+     - The port arrives up to 1.110 ns after an ``axi_clk`` edge and holds for the whole ``axi_clk``
+       period. The ``clk`` edge in mid-period may catch it changing, which the second stage absorbs, and
+       the edge that ends the period sees it settled.
+   * - Maximum delay of 1.111 ns without clock latency, and no hold check, on each path between
+       ``tap_tck`` and ``clk``: start toggle, busy flag, held status, and ``tap_trst_n`` into the engine's
+       reset synchroniser
+     - ``tap_tck`` has no phase relation to ``clk``, and every such path ends in a synchroniser or is held
+       data captured long after it settles. Sign-off wants a bound on every path between clocks, so the
+       clocks are not put in asynchronous groups, which would drop it. The bound is one core period, the
+       sign-off limit for such paths.
+
 Modes
 ~~~~~
 
@@ -333,11 +372,11 @@ Modes
      - Scan chains at 100 MHz.
 
 Every flop except the TAP's is scanned. The flow's scan step swaps ``DFFHQN`` for ``SDFH`` by query and
-stitches 16 chains, balanced within one flop and ordered by placement. With the estimate of about 7,500
-scanned flops that is about 470 flops a chain. In the ``shift`` mode ``scan_en`` opens every clock gate, the
-divider's included, so every scanned flop shifts on ``clk``, and ``scan_mode`` makes the internal resets
-controllable by bypassing ``lsq_reset_sync``. The flow's own SDC leaves ``scan_en`` free, so that hold
-repair sees the shift paths that the case analysis of the sign-off modes would hide behind the clock gates.
+stitches 16 chains, balanced within one flop and ordered by placement, and its report gives their
+lengths. In the ``shift`` mode ``scan_en`` opens every clock gate, the divider's included, so every scanned
+flop shifts on ``clk``, and ``scan_mode`` makes the internal resets controllable by bypassing
+``lsq_reset_sync``. The flow's own SDC leaves ``scan_en`` free, so that hold repair sees the shift paths
+that the case analysis of the sign-off modes would hide behind the clock gates.
 
 Floorplan
 ---------
@@ -346,8 +385,12 @@ Outline
 ~~~~~~~
 
 The outline is a 4:3 rectangle at 54% utilisation, counted on the routed design as cells, taps and macros
-over the core. Synthesis gives about 7,800 um2 of cells, and routing adds 8 to 24% for scan, the clock tree,
-repair and hold buffers. Taps add about 100 um2 and the macros 1,873 um2.
+over the core. We size the first outline for the cell target of about 50,000 cells, taken as about 7,800
+um2 after synthesis, and routing adds 8 to 24% for scan, the clock tree, repair and hold buffers. Taps add
+about 100 um2 and the macros 1,873 um2. The cell area is the part that depends on the store-queue depth. At
+96 the first synthesis was far above the target (section Store-queue depth), and the depth of 64 was chosen
+to bring the cells down to it, so the estimate below holds only once a synthesis at 64 confirms that. The
+macro area does not depend on the depth, since each bank keeps its full 64-row macros.
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +629,10 @@ Release delay
 The release rule of the interface specification (section Commit, drain and release) follows from the cache
 contract and the wait bound of the search queue.
 
-The wait bound comes from admission. Counting the head that leaves at the same edge, an ordinary load is
-admitted with at most six loads ahead of it, and the LQ-head load with at most seven. One queue entry leaves
-at every edge, dead or not. A load that arrives in cycle *a* and waits behind *k* entries leaves at E(*a* +
-2 + *k*) and compares in cycle *a* + 3 + *k*, which is *a* + 10 at the most.
+The wait bound comes from admission (interface specification, section Search admission). A load is
+admitted only while two slots are free after the head leaves, so it has at most six loads ahead of it, and
+one queue entry leaves at every edge, dead or not. A load that arrives in cycle *a* and waits behind *k*
+entries leaves at E(*a* + 2 + *k*) and compares in cycle *a* + 3 + *k*, which is *a* + 9 at the most.
 
 For a store transferred in cycle *d*, the cache serves loads that arrive from *d* + 2 on, so only loads that
 arrived by *d* + 1 still need the entry.
@@ -602,19 +645,29 @@ arrived by *d* + 1 still need the entry.
      - Latest event
    * - *d* + 1
      - Last arrival of a load that may have read old cache data.
-   * - *d* + 11
+   * - *d* + 10
      - Its compare, which needs the entry valid.
+   * - *d* + 11
+     - Its select and data-valid sample, which need data-valid set.
    * - *d* + 12
-     - Its select and data-valid sample, which need data-valid set. Both bits are cleared at E(*d* + 12).
+     - Its read row is presented, and the macros read at E(*d* + 12). Valid and data-valid are cleared at
+       the same edge, and the removal becomes owed.
    * - *d* + 13
-     - Its read row is presented, and the macros read at E(*d* + 13). ``cmt_release`` counts the entry.
+     - ``cmt_release`` counts the entry.
    * - *d* + 14
      - First cycle in which the core may send the reallocated entry's address or data.
    * - *d* + 15
      - First macro write of the reallocated entry, at E(*d* + 15).
 
-The last read of the old contents therefore comes two edges before the first write of the new ones. A
-release one cycle earlier would clear data-valid under the sample of a load that waited the full bound.
+The last data-valid sample comes one cycle before the bits are cleared, and the last read of the old
+contents three edges before the first write of the new ones. ``RELEASE_DELAY`` = 12 therefore keeps one
+cycle of margin over the admission bound.
+
+The delay holds entries that the core cannot yet reuse. An entry transferred in cycle *d* can be allocated
+again from *d* + 14, so at two transfers a cycle 28 entries lie between their transfer and their reuse. At
+64 entries that leaves 36 for stores between allocation and transfer, which at two stores a cycle allows 18
+cycles from allocation to drain (34 cycles at 96, 50 at 128). The ``workload`` run keeps the drain near
+two stores a cycle at this depth (section Verification plan).
 
 Power and IR drop
 -----------------
@@ -656,12 +709,13 @@ message that a state does not expect as an error. The pipeline model steps the l
 cycle by cycle with all their tables, and only the stalls and bypasses written here. It uses 2-bit counters
 so that saturation is reached at the smallest size. Both check ownership of entries, data, order and
 deadlock, and the counter invariant. ``make model`` runs them outside CI. Their findings, what their writers
-had to decide and what they leave out are recorded with the models, and each counterexample becomes a test
-in the ``counterexamples`` run. ``make model`` has not been run yet.
+had to decide and what they leave out are recorded with the models, and each counterexample becomes a
+directed case of the ``review`` run.
 
 The reference model is written in SystemVerilog from the interface specification and predicts every output
 cycle by cycle. The self-checking testbench is written from the interface specification, independently of
-the RTL, and drives only legal traffic.
+the RTL, and drives only legal traffic. It takes ``SQ_DEPTH`` from ``lsq_pkg`` and never assumes a depth of
+its own.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -677,8 +731,8 @@ the RTL, and drives only legal traffic.
      - Uncontended loads. Prints ``FIGURE fwd_latency_cycles``, the largest arrival-to-result distance,
        and checks the cycles of ``fwd_chk``, ``fwd_squash``, the drain offer and ``cmt_release``.
    * - ``random``
-     - Random legal traffic against the reference model, including non-aliasing stretches that print the
-       measured clear rate and replays.
+     - Non-aliasing loads with the store queue held full, against the reference model. Prints the measured
+       clear rate and the replays.
    * - ``resets``
      - Each reset alone in mid-traffic, with a transfer in exactly the first accepting cycle and none
        earlier, ``rst_n`` alone during AXI traffic, and both resets together.
@@ -692,12 +746,29 @@ the RTL, and drives only legal traffic.
        memory test inside and outside reset.
    * - ``review``
      - The directed cases of the design review.
-   * - ``counterexamples``
-     - The traces of the models' counterexamples.
+   * - ``mixed``, seeds 1, 2 and 3
+     - Random legal traffic against the reference model, with flushes, drain stalls, background AXI
+       traffic, a ``CLEAR_EVENTS`` write and a stretch with the filter disabled.
 
-The RTL asserts the counter invariant on every counter. The testbench reads the figures against the goals
-below. Our own scripts run a scan-shift simulation through every chain, a short four-state simulation in
-Icarus in which no control output is unknown after reset, and measure each target that ``signoff`` does not.
+The reference model follows the interface specification cycle by cycle, with two allowances. A removal
+may reach the counters at any edge within its bound, so the testbench checks the bound and accepts either
+check result in between, but it checks strictly that no load is CLEAR while a counted or not yet
+subtracted store hashes to all four of its counters. The empty clear is noticed only by saturated
+counters, so the testbench accepts it one edge either way of the rule and requires it within three edges
+of the queue becoming empty.
+
+The RTL asserts the counter invariant on every counter. Every RTL assertion is disabled while the raw
+``rst_n`` is low or the rst register is asserted, so that a random power-up state never fires one before
+reset has acted. The testbench reads the figures against the goals below. Our own scripts run a scan-shift
+simulation through every chain, a short four-state simulation in Icarus in which no control output is
+unknown after reset, and measure each target that ``signoff`` does not.
+
+All eleven runs are run by the testbench group of ``signoff``. At this writing every run passes except
+``resets``, which fails because the AXI registers take their first request after a restart from both resets
+at the fourth ``axi_clk`` edge while the testbench still expects the third, and which stands in the pending
+list. The ``workload`` run prints ``FIGURE drains_per_kcycle 1990`` and ``FIGURE searches_per_kcycle 979``,
+and the ``latency`` run prints ``FIGURE fwd_latency_cycles 7``. The other sign-off groups and our own
+scripts are not part of this result.
 
 Targets
 -------
