@@ -229,3 +229,41 @@ Second review
      - ``axi_tap`` run: TMS low at the second ``tap_tck`` edge after the release, then IDCODE is read.
        Four-state simulation.
      - Run, passes. Four-state simulation not yet run.
+
+Changes after the first synthesis
+---------------------------------
+
+The changes below alter the architecture, so each was worked through the same way before it went in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With ``SQ_DEPTH`` at 64, a stream that drains two stores a cycle keeps every drained store in its
+       entry for 13 cycles after the transfer and about four between commit and transfer, so some 36
+       entries are held by committed stores. Only 28 remain for stores whose address or data is still on
+       its way, and a core that runs its store addresses far ahead of commit stalls allocation sooner than
+       at 96.
+     - Minor
+     - None to the structure. The depth is the only size that brings the block near its planned cell
+       count, and at 64 the filter also sends fewer loads to the search. The bench's peak stream must
+       still hold two drains a cycle at this depth.
+     - ``workload`` run: ``FIGURE drains_per_kcycle``.
+     - Run, passes
+   * - 2
+     - ``tap_trst_n`` cleared the memory-test engine's reset synchroniser straight from the port. Its
+       8 ns input budget against ``tap_tck`` then counted against the one-period bound of that crossing,
+       a violation of about 7 ns that no layout can close.
+     - Serious
+     - The synchroniser is cleared from ``u_tap.test_reset_n``, a ``tap_tck`` flop that TRST clears at
+       once and that rises at the first ``tap_tck`` edge after the release. The flop's clear arc is cut in
+       the constraints, so the crossing is timed from a register.
+     - ``axi_tap`` run (memory test after TRST). Sign-off ``slack`` and ``crossings``.
+     - Bench run passes. Sign-off not yet run.
