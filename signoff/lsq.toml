@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/lsq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lsq/base/6_final.odb"
-gds = "build/flow/results/asap7/lsq/base/6_final.gds"
+synth = "build/flow/1_2_yosys.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,9 +15,12 @@ sdc = ["flow/constraints/lsq_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lsq_shift.sdc"]
 
+# The macro has one typical view. Its run-time copy drops the clock-edge energy, so that the 2.0 mW
+# of power.macro_mw is not charged twice.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+lib = { slow = "build/flow/objects/fakeregfile_64x64.lib", typical = "build/flow/objects/fakeregfile_64x64.lib", fast = "build/flow/objects/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -230,6 +230,8 @@ package lsq_core_pkg;
     longint   last_flush_cycle;
     bit       ready_forced;
     bit       ready_value;
+    bit       clear_events_late;
+    bit       empty_flushes;                 // a flush that squashes nothing, every cycle
 
     // MEASUREMENTS
     tally_t      tally;
@@ -284,6 +286,8 @@ package lsq_core_pkg;
       last_flush_cycle = -100;
       ready_forced = 0;
       ready_value = 1;
+      clear_events_late = 0;
+      empty_flushes = 0;
       drains_total = 0;
       searches_total = 0;
       chk_total = 0;
@@ -304,6 +308,15 @@ package lsq_core_pkg;
 
     function void clear_tally();
       tally = '{default: 0};
+      clear_events_late = 0;
+    endfunction
+
+    // CLEAR_EVENTS taken at this cycle's edge loses the events of this cycle. Drains and flushes
+    // reach their counters a cycle late, so those of this cycle survive.
+    function void clear_events();
+      tally.drains = 0;
+      tally.flushes = 0;
+      clear_events_late = 1;
     endfunction
 
     function void clear_program();
@@ -831,6 +844,15 @@ package lsq_core_pkg;
 
       observe(seen);
       if (!rst_n_before) clear_tally();
+      if (clear_events_late) begin
+        tally.loads = 0;
+        tally.clears = 0;
+        tally.searches = 0;
+        tally.forwards = 0;
+        tally.replays = 0;
+        tally.squashes = 0;
+        clear_events_late = 0;
+      end
       if (instructions.size() == 0 || instructions[0].hold || instructions[0].hold_std || instructions[0].hold_commit) begin
         last_progress = now;
       end
@@ -864,12 +886,18 @@ package lsq_core_pkg;
       if (flush_wanted) begin
         if (flush_cycle_wanted >= 0) begin
           if (flush_cycle_wanted == now) begin
-            if (!model.flush_safe()) bench_error("directed flush placed where removal order is open");
+            if (!model.flush_safe()) bench_error("directed flush placed in a core reset");
             apply_flush(in);
           end
         end else if (model.flush_safe() && now > last_flush_cycle + 1) begin
           apply_flush(in);
         end
+      end
+      if (empty_flushes && !in.flush && !flush_wanted) begin
+        in.flush = 1;
+        in.flush_sq = sq_tail;
+        in.flush_lq = lq_tail;
+        flushes_total++;
       end
       if (in.flush) tally.flushes++;
 

@@ -201,6 +201,33 @@ package lsq_ref_pkg;
     longint cycle;
   } commit_t;
 
+  // A hash that has stopped being counted and is still owed to the counters. The design may
+  // subtract it at any edge from earliest to latest, and lookups after that edge miss it.
+  typedef struct {
+    int     entry;
+    hash_t  hash;
+    bit     squashed;
+    longint earliest;
+    longint latest;
+  } removal_t;
+
+  // A load in its cycle 1. Its check is settled when the port shows it, because a removal
+  // inside its window may or may not have reached the counters.
+  typedef struct {
+    bit        valid;
+    load_req_t load;
+    hash_t     hash;
+    bit        must_positive;
+    bit        may_positive;
+  } arrival_t;
+
+  typedef struct {
+    bit may_empty;
+    bit must_empty;
+    bit may_saturated;
+    bit must_saturated;
+  } status_t;
+
   typedef struct {
     bit         in_reset;
     bit         reset_seen;
@@ -216,11 +243,21 @@ package lsq_ref_pkg;
     tag_t       squash_lq;
     bit         squash_optional;
     int         release_count;
-    bit         alt_valid;
-    int         alt_pipe;
-    bit         alt_admit;
-    slot_t      alt_slot;
   } expect_t;
+
+  function automatic bit status_fits(status_t s, logic [31:0] value);
+    if ($isunknown(value) || value[31:2] != '0) return 0;
+    if (value[0] && !s.may_empty) return 0;
+    if (!value[0] && s.must_empty) return 0;
+    if (value[1] && !s.may_saturated) return 0;
+    if (!value[1] && s.must_saturated) return 0;
+    return 1;
+  endfunction
+
+  function automatic string status_text(status_t s);
+    return $sformatf("QUEUE_EMPTY %s, SATURATED %s", s.must_empty ? "1" : s.may_empty ? "0 or 1" : "0",
+                     s.must_saturated ? "1" : s.may_saturated ? "0 or 1" : "0");
+  endfunction
 
   function automatic data_t lane_bytes(data_t data, mask_t mask);
     data_t result;
@@ -232,14 +269,15 @@ package lsq_ref_pkg;
 
   class lsq_ref;
 
-    bit filter_enable;
+    // CONTROL REGISTER
+    bit     filter_enable;
+    bit     filter_before;
+    longint filter_edge;
 
     // STORE QUEUE
     bit       sq_valid      [SQ_DEPTH];
     bit       sq_data_valid [SQ_DEPTH];
-    bit       sq_counted    [SQ_DEPTH];
-    bit       sq_pending    [SQ_DEPTH];
-    bit       sq_squashed   [SQ_DEPTH];
+    bit       sq_counted    [SQ_DEPTH];      // counted, and no removal owed yet
     tag_t     sq_tag        [SQ_DEPTH];
     hash_t    sq_hash       [SQ_DEPTH];
     granule_t sq_addr       [SQ_DEPTH];
@@ -247,8 +285,12 @@ package lsq_ref_pkg;
     data_t    sq_data       [SQ_DEPTH];
 
     // SIGNATURE
-    int counter [4][64];
-    int live    [4][64];                   // counted stores per counter
+    removal_t owed [$];
+    bit       may_saturate  [4][64];
+    bit       must_saturate [4][64];
+    int       quiet_cycles;
+    status_t  status_now;
+    status_t  status_before;
 
     // LOAD-ORDERING CAM
     bit    lq_valid [LQ_DEPTH];
@@ -269,6 +311,10 @@ package lsq_ref_pkg;
 
     slot_t      squeue [$];
     search_t    stage  [6];             // compare, select, read address, macro read, merge, output
+    arrival_t   arrivals [LD_PIPES];
+    bit         arrivals_open;
+    bit         arrival_head_left;
+    int         arrival_occupancy;      // slots held once the head has left
     sta_req_t   order_compare [ST_PIPES];
     hash_t      order_hash    [ST_PIPES];
     candidate_t order_select  [ST_PIPES];
@@ -288,20 +334,23 @@ package lsq_ref_pkg;
 
     expect_t    expected;                // outputs of the current cycle
     longint     cycle;
-    bit         flush_rule_broken;
 
     // STATISTICS
     int unsigned dead_turns;
     int unsigned walk_removals;
+    int unsigned open_checks;            // checks inside a removal window
+    int unsigned unseen_open_checks;     // of those, squashed before the port showed them
 
     function new();
       filter_enable = 1'b1;
+      filter_before = 1'b1;
+      filter_edge = -10;
       cycle = 0;
       rst_reg = 1'b0;
-      known = 1'b0;
-      flush_rule_broken = 1'b0;
       dead_turns = 0;
       walk_removals = 0;
+      open_checks = 0;
+      unseen_open_checks = 0;
       reset_state();
       known = 1'b0;
     endfunction
@@ -311,20 +360,20 @@ package lsq_ref_pkg;
         sq_valid[e] = 0;
         sq_data_valid[e] = 0;
         sq_counted[e] = 0;
-        sq_pending[e] = 0;
-        sq_squashed[e] = 0;
         sq_tag[e] = '0;
         sq_hash[e] = '0;
         sq_addr[e] = '0;
         sq_mask[e] = '0;
         sq_data[e] = '0;
       end
+      owed.delete();
       for (int k = 0; k < 4; k++) begin
         for (int i = 0; i < 64; i++) begin
-          counter[k][i] = 0;
-          live[k][i] = 0;
+          may_saturate[k][i] = 0;
+          must_saturate[k][i] = 0;
         end
       end
+      quiet_cycles = 0;
       for (int l = 0; l < LQ_DEPTH; l++) begin
         lq_valid[l] = 0;
         lq_tag[l] = '0;
@@ -334,7 +383,11 @@ package lsq_ref_pkg;
       lq_head = '0;
       for (int p = 0; p < LD_PIPES; p++) begin
         load_cycle1[p] = '{default: '0};
+        arrivals[p] = '{default: '0};
       end
+      arrivals_open = 0;
+      arrival_head_left = 0;
+      arrival_occupancy = 0;
       for (int b = 0; b < ST_PIPES; b++) begin
         sta_cycle1[b] = '{default: '0};
         std_cycle1[b] = '{default: '0};
@@ -361,29 +414,76 @@ package lsq_ref_pkg;
       known = 1'b1;
     endfunction
 
+    // CONTROL REGISTER
+    // FILTER_EN taken at edge A reaches loads whose cycle 1 is A + 2 or later, and a load whose
+    // cycle 1 is A + 1 may see either value.
+    function void set_filter(bit enable);
+      if (enable != filter_enable) begin
+        filter_before = filter_enable;
+        filter_enable = enable;
+        filter_edge = cycle;
+      end
+    endfunction
+
+    // SIGNATURE QUERIES
+    // Hashes that a lookup in the given cycle counts in one partition row, with owed removals
+    // subtracted as early (late = 0) or as late (late = 1) as allowed.
+    function int present(int part, int row, longint lookup, bit late);
+      int n = 0;
+      for (int e = 0; e < SQ_DEPTH; e++) begin
+        if (sq_counted[e] && hash_row(sq_hash[e], part) == row) n++;
+      end
+      foreach (owed[i]) begin
+        if (hash_row(owed[i].hash, part) == row && (late ? owed[i].latest : owed[i].earliest) >= lookup) n++;
+      end
+      return n;
+    endfunction
+
+    function void lookup(hash_t hash, longint when, output bit must_positive, output bit may_positive);
+      must_positive = 1;
+      may_positive = 1;
+      for (int k = 0; k < 4; k++) begin
+        int row = hash_row(hash, k);
+        if (!must_saturate[k][row] && present(k, row, when, 0) == 0) must_positive = 0;
+        if (!may_saturate[k][row] && present(k, row, when, 1) == 0) may_positive = 0;
+      end
+    endfunction
+
+    // STATUS as it stands in the given cycle
+    function status_t status_of(longint when);
+      status_t s;
+      s = '{may_empty: 1, must_empty: 1, may_saturated: 0, must_saturated: 0};
+      for (int e = 0; e < SQ_DEPTH; e++) begin
+        if (sq_counted[e]) begin
+          s.may_empty = 0;
+          s.must_empty = 0;
+        end
+      end
+      foreach (owed[i]) begin
+        if (owed[i].earliest > when) s.may_empty = 0;
+        if (owed[i].latest > when) s.must_empty = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 64; i++) begin
+          if (may_saturate[k][i]) s.may_saturated = 1;
+          if (must_saturate[k][i]) s.must_saturated = 1;
+        end
+      end
+      return s;
+    endfunction
+
+    // STATUS lags the queue by one cycle, so a read taken at this edge shows the cycle before.
+    function status_t status_read();
+      return status_before;
+    endfunction
+
     // QUERIES FOR THE BENCH
     function bit queue_empty();
-      for (int e = 0; e < SQ_DEPTH; e++) begin
-        if (sq_counted[e] || sq_pending[e]) return 0;
-      end
-      return 1;
+      return status_now.must_empty;
     endfunction
 
     function bit saturated();
-      for (int k = 0; k < 4; k++) begin
-        for (int i = 0; i < 64; i++) begin
-          if (counter[k][i] == 15) return 1;
-        end
-      end
-      return 0;
-    endfunction
-
-    function int pending_count();
-      int n = 0;
-      for (int e = 0; e < SQ_DEPTH; e++) begin
-        if (sq_pending[e]) n++;
-      end
-      return n;
+      return status_now.must_saturated;
     endfunction
 
     function int counted_count();
@@ -394,62 +494,8 @@ package lsq_ref_pkg;
       return n;
     endfunction
 
-    function bit check_positive(granule_t addr);
-      hash_t h = granule_hash(addr);
-      for (int k = 0; k < 4; k++) begin
-        if (counter[k][hash_row(h, k)] == 0) return 0;
-      end
-      return 1;
-    endfunction
-
-    function int squeue_size();
-      return squeue.size();
-    endfunction
-
-    // Choice of each bank's removal port at the coming edge, from the state of this cycle.
-    function int removal_choice(int bank, bit reuse_live);
-      int best;
-      if (reuse_live && sta_cycle1[bank].valid && sq_pending[tag_entry(sta_cycle1[bank].sq)]) begin
-        return tag_entry(sta_cycle1[bank].sq);
-      end
-      best = -1;
-      for (int e = bank; e < SQ_DEPTH; e += 2) begin
-        if (sq_pending[e] && sq_squashed[e]) begin
-          best = e;
-          break;
-        end
-      end
-      if (best >= 0) return best;
-      for (int e = bank; e < SQ_DEPTH; e += 2) begin
-        if (sq_pending[e]) begin
-          best = e;
-          break;
-        end
-      end
-      return best;
-    endfunction
-
-    // A flush sent in this cycle leaves no doubt about removal order only when every pending
-    // entry of the next cycle is removed at the edge where the flush acts.
     function bit flush_safe();
-      int left [2];
-      if (flush_reg || !known || rst_reg) return 0;
-      for (int b = 0; b < 2; b++) begin
-        int removed;
-        left[b] = 0;
-        removed = removal_choice(b, 1'b1);
-        for (int e = b; e < SQ_DEPTH; e += 2) begin
-          if (sq_pending[e] && sq_squashed[e]) return 0;
-          if (sq_pending[e] && e != removed) left[b]++;
-        end
-      end
-      foreach (transfers[i]) begin
-        if (transfers[i].cycle == cycle - RELEASE_DELAY) begin
-          if (transfers[i].count >= 1) left[transfers[i].first % 2]++;
-          if (transfers[i].count >= 2) left[transfers[i].second % 2]++;
-        end
-      end
-      return left[0] <= 1 && left[1] <= 1;
+      return known && !rst_reg;
     endfunction
 
     // OUTPUT CHECKS
@@ -457,10 +503,14 @@ package lsq_ref_pkg;
       error_cycle = cycle;
       if (!known) return;
       if (expected.reset_seen) begin
-        if (seen.chk_valid !== '0 || seen.fwd_valid !== 1'b0 || seen.squash_valid !== 1'b0 || seen.drn_valid !== '0 ||
-            seen.release_count !== '0) begin
-          bench_error("core outputs not low in the cycle after rst_n fell");
+        arrivals_open = 0;
+        if (seen.chk_valid !== '0 || seen.chk_status !== '0) bench_error("fwd_chk not low in the cycle after rst_n fell");
+        if (seen.fwd_valid !== 1'b0 || seen.fwd_lq !== '0 || seen.fwd_status !== '0 || seen.fwd_data !== '0) begin
+          bench_error("fwd result not low in the cycle after rst_n fell");
         end
+        if (seen.squash_valid !== 1'b0 || seen.squash_lq !== '0) bench_error("fwd_squash not low in the cycle after rst_n fell");
+        if (seen.drn_valid !== '0) bench_error("drn_valid not low in the cycle after rst_n fell");
+        if (seen.release_count !== '0) bench_error("cmt_release not low in the cycle after rst_n fell");
         previous_offer = 0;
         return;
       end
@@ -472,9 +522,10 @@ package lsq_ref_pkg;
         if (seen.squash_valid !== 1'b0 || seen.squash_lq !== '0) bench_error("fwd_squash not zero in reset");
         if (seen.drn_valid !== '0) bench_error("drn_valid not zero in reset");
         if (seen.release_count !== '0) bench_error("cmt_release not zero in reset");
-        check_drain(seen);
+        previous_offer = 0;
         return;
       end
+      resolve_arrivals(seen, 1);
       check_checks(seen);
       check_result(seen);
       check_squash(seen);
@@ -484,44 +535,109 @@ package lsq_ref_pkg;
       check_drain(seen);
     endfunction
 
+    // A load reported CLEAR although every counter it reads must be non-zero.
+    function void report_miss(load_req_t load, hash_t hash);
+      string detail = "";
+      for (int e = 0; e < SQ_DEPTH; e++) begin
+        if (sq_counted[e] && sq_hash[e] == hash) detail = $sformatf(", counted store %0h hashes to all four", sq_tag[e]);
+      end
+      foreach (owed[i]) begin
+        if (owed[i].hash == hash && owed[i].earliest >= cycle - 1) begin
+          detail = $sformatf(", store in entry %0d hashes to all four and may leave at edge %0d at the earliest",
+                             owed[i].entry, owed[i].earliest);
+        end
+      end
+      bench_error($sformatf("load %0h to %h checked CLEAR while all four of its counters are non-zero%s",
+                            load.lq, load.addr, detail));
+    endfunction
+
+    // Settle the checks of last cycle's arrivals from what the port shows, then admit them.
+    function void resolve_arrivals(core_out_t seen, bit observed);
+      bit  positive [LD_PIPES];
+      bit  granted  [LD_PIPES];
+      int  order [$];
+      int  admitted;
+      if (!arrivals_open) return;
+      arrivals_open = 0;
+      for (int p = 0; p < LD_PIPES; p++) begin
+        positive[p] = 0;
+        granted[p] = 0;
+        if (!arrivals[p].valid) continue;
+        positive[p] = arrivals[p].must_positive;
+        if (arrivals[p].must_positive != arrivals[p].may_positive) open_checks++;
+        if (observed && seen.chk_valid[p] === 1'b1 && seen.chk_status[2*p +: 2] == CHK_CLEAR) begin
+          if (arrivals[p].must_positive) report_miss(arrivals[p].load, arrivals[p].hash);
+          positive[p] = 0;
+        end else if (observed && seen.chk_valid[p] === 1'b1 &&
+                     (seen.chk_status[2*p +: 2] == CHK_SEARCH || seen.chk_status[2*p +: 2] == CHK_REPLAY)) begin
+          if (!arrivals[p].may_positive) begin
+            bench_error($sformatf("load %0h to %h checked positive although a counter it reads must be zero",
+                                  arrivals[p].load.lq, arrivals[p].load.addr));
+          end
+          positive[p] = 1;
+        end else if (arrivals[p].must_positive != arrivals[p].may_positive) begin
+          unseen_open_checks++;
+        end
+      end
+
+      // SEARCH ADMISSION
+      for (int p = 0; p < LD_PIPES; p++) begin
+        if (positive[p]) begin
+          int at = order.size();
+          for (int i = 0; i < order.size(); i++) begin
+            if (tag_before(arrivals[p].load.lq, arrivals[order[i]].load.lq)) begin
+              at = i;
+              break;
+            end
+          end
+          order.insert(at, p);
+        end
+      end
+      if (!arrival_head_left && order.size() > 0) begin
+        stage[0] = '{default: '0};
+        stage[0].valid = 1;
+        stage[0].load = arrivals[order[0]].load;
+        stage[0].hash = arrivals[order[0]].hash;
+        stage[0].selected = -1;
+        granted[order[0]] = 1;
+        void'(order.pop_front());
+      end
+      admitted = 0;
+      foreach (order[i]) begin
+        int p = order[i];
+        if (SQUEUE_DEPTH - arrival_occupancy - admitted >= 2) begin
+          squeue.push_back('{load: arrivals[p].load, hash: arrivals[p].hash, dead: 0});
+          admitted++;
+          granted[p] = 1;
+        end
+      end
+      for (int p = 0; p < LD_PIPES; p++) begin
+        if (arrivals[p].valid) begin
+          expected.chk_valid[p] = 1;
+          expected.chk_status[p] = !positive[p] ? CHK_CLEAR : granted[p] ? CHK_SEARCH : CHK_REPLAY;
+        end
+      end
+    endfunction
+
     function void check_checks(core_out_t seen);
       for (int p = 0; p < LD_PIPES; p++) begin
         logic [1:0] status;
-        bit optional;
         status = seen.chk_status[2*p +: 2];
-        optional = expected.chk_optional[p];
         if (seen.chk_valid[p] === 1'b1) begin
           if (!expected.chk_valid[p]) begin
             bench_error($sformatf("fwd_chk pipe %0d valid with status %0d, none expected", p, status));
           end else if (status !== expected.chk_status[p]) begin
-            if (expected.alt_valid && expected.alt_pipe == p &&
-                status == (expected.alt_admit ? CHK_SEARCH : CHK_REPLAY)) begin
-              take_alternative();
-            end else begin
-              bench_error($sformatf("fwd_chk pipe %0d status %0d, expected %0d", p, status, expected.chk_status[p]));
-            end
+            bench_error($sformatf("fwd_chk pipe %0d status %0d, expected %0d", p, status, expected.chk_status[p]));
           end
         end else if (seen.chk_valid[p] !== 1'b0) begin
           bench_error($sformatf("fwd_chk_valid pipe %0d unknown", p));
-        end else if (expected.chk_valid[p] && !optional) begin
+        end else if (expected.chk_valid[p] && !expected.chk_optional[p]) begin
           bench_error($sformatf("fwd_chk pipe %0d missing, expected status %0d", p, expected.chk_status[p]));
         end
       end
     endfunction
 
-    // The load equal to the head after this cycle's commits may be taken as the head.
-    function void take_alternative();
-      if (expected.alt_admit) begin
-        squeue.push_back(expected.alt_slot);
-      end else begin
-        void'(squeue.pop_back());
-      end
-      expected.chk_status[expected.alt_pipe] = expected.alt_admit ? CHK_SEARCH : CHK_REPLAY;
-      expected.alt_valid = 0;
-    endfunction
-
     function void check_result(core_out_t seen);
-      bit optional = expected.fwd_optional;
       if (seen.fwd_valid === 1'b1) begin
         if (!expected.fwd_valid) begin
           bench_error($sformatf("fwd_valid with lq %0h status %0d, none expected", seen.fwd_lq, seen.fwd_status));
@@ -533,13 +649,18 @@ package lsq_ref_pkg;
         end
       end else if (seen.fwd_valid !== 1'b0) begin
         bench_error("fwd_valid unknown");
-      end else if (expected.fwd_valid && !optional) begin
-        bench_error($sformatf("fwd result missing, expected lq %0h status %0d", expected.fwd_lq, expected.fwd_status));
+      end else begin
+        if (expected.fwd_valid && !expected.fwd_optional) begin
+          bench_error($sformatf("fwd result missing, expected lq %0h status %0d", expected.fwd_lq, expected.fwd_status));
+        end
+        if (seen.fwd_lq !== '0 || seen.fwd_status !== '0 || seen.fwd_data !== '0) begin
+          bench_error($sformatf("fwd result not zero while fwd_valid is low: lq %h status %h data %h",
+                                seen.fwd_lq, seen.fwd_status, seen.fwd_data));
+        end
       end
     endfunction
 
     function void check_squash(core_out_t seen);
-      bit optional = expected.squash_optional;
       if (seen.squash_valid === 1'b1) begin
         if (!expected.squash_valid) begin
           bench_error($sformatf("fwd_squash lq %0h, none expected", seen.squash_lq));
@@ -548,11 +669,13 @@ package lsq_ref_pkg;
         end
       end else if (seen.squash_valid !== 1'b0) begin
         bench_error("fwd_squash_valid unknown");
-      end else if (expected.squash_valid && !optional) begin
-        bench_error($sformatf("fwd_squash missing, expected lq %0h", expected.squash_lq));
+      end else begin
+        if (expected.squash_valid && !expected.squash_optional) begin
+          bench_error($sformatf("fwd_squash missing, expected lq %0h", expected.squash_lq));
+        end
+        if (seen.squash_lq !== '0) bench_error($sformatf("fwd_squash_lq_idx %h while fwd_squash_valid is low", seen.squash_lq));
       end
     endfunction
-
     function void check_drain(core_out_t seen);
       int offered;
       int needed;
@@ -615,6 +738,7 @@ package lsq_ref_pkg;
         reset_state();
         next.in_reset = 1;
       end else if (known) begin
+        resolve_arrivals(seen, 0);
         edge_update(in, seen, next);
         if (!in.rst_n) next.reset_seen = 1;
       end
@@ -623,6 +747,8 @@ package lsq_ref_pkg;
       rst_reg = !in.rst_n;
       expected = next;
       cycle++;
+      status_before = status_now;
+      status_now = status_of(cycle);
     endfunction
 
     function bit load_squashed(bit flush, tag_t flush_lq, tag_t tag);
@@ -657,6 +783,55 @@ package lsq_ref_pkg;
       return best;
     endfunction
 
+    // Squashed removals go before released ones, and a lower entry before a higher one.
+    function bit removal_first(removal_t a, removal_t b);
+      if (a.squashed != b.squashed) return a.squashed;
+      return a.entry < b.entry;
+    endfunction
+
+    // A store address in its cycle 1 for an entry whose old hash may still be owed takes the
+    // bank's removal port in this cycle, which may hold back every other removal of the bank.
+    function void take_reuse(int entry, bit live);
+      bit reused = 0;
+      foreach (owed[i]) begin
+        if (owed[i].entry == entry && owed[i].latest >= cycle + 1) reused = 1;
+      end
+      if (!reused) return;
+      foreach (owed[i]) begin
+        if (owed[i].entry != entry && owed[i].entry % 2 == entry % 2 && owed[i].latest >= cycle + 1) owed[i].latest++;
+      end
+      if (!live) return;
+      foreach (owed[i]) begin
+        if (owed[i].entry == entry && owed[i].latest > cycle + 1) owed[i].latest = cycle + 1;
+      end
+    endfunction
+
+    // Removals owed from this edge are subtracted from the edge after next at the earliest, and
+    // at the latest n edges later, where n counts the removals of the bank then owed, itself
+    // included. Each one that passes an older removal by the bank's order delays that one.
+    function void owe_removals(removal_t fresh [$]);
+      int waiting [2];
+      for (int b = 0; b < 2; b++) begin
+        waiting[b] = 0;
+        foreach (owed[i]) if (owed[i].entry % 2 == b && owed[i].latest >= cycle + 1) waiting[b]++;
+        foreach (fresh[i]) if (fresh[i].entry % 2 == b) waiting[b]++;
+      end
+      foreach (fresh[j]) begin
+        foreach (owed[i]) begin
+          if (owed[i].entry % 2 == fresh[j].entry % 2 && owed[i].latest >= cycle + 2 && removal_first(fresh[j], owed[i])) begin
+            owed[i].latest++;
+          end
+        end
+      end
+      foreach (fresh[j]) begin
+        removal_t r = fresh[j];
+        r.earliest = cycle + 2;
+        r.latest = cycle + 2 + waiting[r.entry % 2];
+        if (r.squashed) walk_removals++;
+        owed.push_back(r);
+      end
+    endfunction
+
     function void edge_update(core_in_t in, core_out_t seen, ref expect_t next);
       bit         acting;
       tag_t       first_store;
@@ -664,41 +839,39 @@ package lsq_ref_pkg;
       bit         ld_live  [LD_PIPES];
       bit         sta_live [ST_PIPES];
       bit         std_live [ST_PIPES];
-      bit         positive [LD_PIPES];
       hash_t      ld_hash  [LD_PIPES];
       hash_t      sta_hash [ST_PIPES];
-      int         removed  [ST_PIPES];
-      bit         empty;
-      int         order [$];
+      bit         clear_possible;
+      bit         quiet;
       slot_t      head;
-      bit         head_left;
       search_t    started;
-      int         occupancy;
-      int         admitted;
-      bit         granted  [LD_PIPES];
-      tag_t       head_after;
-      candidate_t fresh    [ST_PIPES];
+      candidate_t fresh_order [ST_PIPES];
       candidate_t picked;
+      removal_t   fresh [$];
       int         released [$];
-      bit         was_pending [SQ_DEPTH];
-      bit         was_live    [SQ_DEPTH];
       int         transferred;
 
       acting = flush_reg;
       first_store = flush_reg_sq;
       first_load = flush_reg_lq;
 
-      // STAGE-1 CANCELLATION
+      // STAGE-1 CANCELLATION AND CHECKS
       for (int p = 0; p < LD_PIPES; p++) begin
+        bit must_positive;
+        bit may_positive;
         ld_live[p] = load_cycle1[p].valid && !load_squashed(acting, first_load, load_cycle1[p].lq);
         ld_hash[p] = granule_hash(load_cycle1[p].addr);
-        positive[p] = !filter_enable;
-        if (filter_enable) begin
-          positive[p] = 1;
-          for (int k = 0; k < 4; k++) begin
-            if (counter[k][hash_row(ld_hash[p], k)] == 0) positive[p] = 0;
-          end
+        lookup(ld_hash[p], cycle, must_positive, may_positive);
+        if (cycle == filter_edge + 1) begin
+          if (!filter_enable || !filter_before) may_positive = 1;
+          if (!filter_enable && !filter_before) must_positive = 1;
+        end else if (cycle == filter_edge ? !filter_before : !filter_enable) begin
+          may_positive = 1;
+          must_positive = 1;
         end
+        arrivals[p] = '{valid: ld_live[p], load: load_cycle1[p], hash: ld_hash[p], must_positive: must_positive,
+                        may_positive: may_positive};
+        if (ld_live[p]) next.chk_optional[p] = load_squashed(in.flush, in.flush_lq, load_cycle1[p].lq);
       end
       for (int b = 0; b < ST_PIPES; b++) begin
         sta_live[b] = sta_cycle1[b].valid && !store_squashed(acting, first_store, sta_cycle1[b].sq);
@@ -706,15 +879,26 @@ package lsq_ref_pkg;
         sta_hash[b] = granule_hash(sta_cycle1[b].addr);
       end
 
-      // REMOVAL PORTS AND QUEUE-EMPTY CLEAR
-      for (int b = 0; b < ST_PIPES; b++) begin
-        removed[b] = removal_choice(b, sta_live[b]);
-      end
-      empty = !sta_cycle1[0].valid && !sta_cycle1[1].valid;
+      // EMPTY CLEAR
+      // The clear may come one edge before the nominal one and must have come one edge after it.
+      clear_possible = !sta_cycle1[0].valid && !sta_cycle1[1].valid;
+      quiet = clear_possible;
       for (int e = 0; e < SQ_DEPTH; e++) begin
-        was_pending[e] = sq_pending[e];
-        was_live[e] = sq_valid[e] || sq_data_valid[e] || (sq_counted[e] && !sq_pending[e]);
-        if (sq_counted[e] || sq_pending[e]) empty = 0;
+        if (sq_counted[e]) begin
+          clear_possible = 0;
+          quiet = 0;
+        end
+      end
+      foreach (owed[i]) begin
+        if (owed[i].earliest >= cycle) clear_possible = 0;
+        if (owed[i].latest >= cycle) quiet = 0;
+      end
+      quiet_cycles = quiet ? quiet_cycles + 1 : 0;
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 64; i++) begin
+          if (clear_possible) must_saturate[k][i] = 0;
+          if (quiet_cycles >= 3) may_saturate[k][i] = 0;
+        end
       end
 
       // SEARCH PIPELINE READS
@@ -740,19 +924,19 @@ package lsq_ref_pkg;
 
       // ORDERING READS
       for (int b = 0; b < ST_PIPES; b++) begin
-        fresh[b] = '{default: '0};
-        if (order_compare[b].valid) fresh[b] = oldest_younger_load(order_compare[b], order_hash[b]);
+        fresh_order[b] = '{default: '0};
+        if (order_compare[b].valid) fresh_order[b] = oldest_younger_load(order_compare[b], order_hash[b]);
       end
       picked = order_pick[0];
       if (order_pick[1].valid && (!picked.valid || tag_before(order_pick[1].lq, picked.lq))) picked = order_pick[1];
 
-      // SEARCH ADMISSION
-      occupancy = squeue.size();
-      head_left = 0;
+      // QUEUE HEAD
+      // The arriving loads are admitted once their checks show on the port.
       started = '{default: '0};
-      if (occupancy > 0) begin
+      arrival_head_left = 0;
+      if (squeue.size() > 0) begin
         head = squeue.pop_front();
-        head_left = 1;
+        arrival_head_left = 1;
         if (!head.dead && !load_squashed(acting, first_load, head.load.lq)) begin
           started.valid = 1;
           started.load = head.load;
@@ -766,62 +950,8 @@ package lsq_ref_pkg;
           if (load_squashed(acting, first_load, squeue[i].load.lq)) squeue[i].dead = 1;
         end
       end
-      for (int p = 0; p < LD_PIPES; p++) begin
-        granted[p] = 0;
-        if (ld_live[p] && positive[p]) begin
-          int at = order.size();
-          for (int i = 0; i < order.size(); i++) begin
-            if (tag_before(load_cycle1[p].lq, load_cycle1[order[i]].lq)) begin
-              at = i;
-              break;
-            end
-          end
-          order.insert(at, p);
-        end
-      end
-      if (!head_left && order.size() > 0) begin
-        started.valid = 1;
-        started.load = load_cycle1[order[0]];
-        started.hash = ld_hash[order[0]];
-        granted[order[0]] = 1;
-        void'(order.pop_front());
-      end
-      admitted = 0;
-      head_after = lq_head;
-      for (int i = 0; i < in.cmt_ld; i++) head_after = tag_step(head_after, LQ_DEPTH);
-      foreach (order[i]) begin
-        int p = order[i];
-        int free_slots;
-        bit is_head;
-        bit is_head_after;
-        bit grant;
-        bit grant_after;
-        free_slots = SQUEUE_DEPTH - (occupancy - (head_left ? 1 : 0)) - admitted;
-        is_head = load_cycle1[p].lq == lq_head;
-        is_head_after = load_cycle1[p].lq == head_after;
-        grant = free_slots >= 2 || (is_head && free_slots >= 1);
-        grant_after = free_slots >= 2 || (is_head_after && free_slots >= 1);
-        if (grant != grant_after) begin
-          next.alt_valid = 1;
-          next.alt_pipe = p;
-          next.alt_admit = grant_after;
-          next.alt_slot = '{load: load_cycle1[p], hash: ld_hash[p], dead: 0};
-        end
-        if (grant) begin
-          squeue.push_back('{load: load_cycle1[p], hash: ld_hash[p], dead: 0});
-          admitted++;
-          granted[p] = 1;
-        end
-      end
-
-      // CHECK RESULTS
-      for (int p = 0; p < LD_PIPES; p++) begin
-        if (ld_live[p]) begin
-          next.chk_valid[p] = 1;
-          next.chk_status[p] = !positive[p] ? CHK_CLEAR : granted[p] ? CHK_SEARCH : CHK_REPLAY;
-          next.chk_optional[p] = load_squashed(in.flush, in.flush_lq, load_cycle1[p].lq);
-        end
-      end
+      arrival_occupancy = squeue.size();
+      arrivals_open = 1;
 
       // SEARCH PIPELINE ADVANCE
       for (int s = 5; s > 0; s--) begin
@@ -830,7 +960,7 @@ package lsq_ref_pkg;
       stage[0] = started;
       stage[0].selected = -1;
       if (acting) begin
-        for (int s = 0; s < 6; s++) begin
+        for (int s = 1; s < 6; s++) begin
           if (stage[s].valid && load_squashed(acting, first_load, stage[s].load.lq)) stage[s].valid = 0;
         end
       end
@@ -850,7 +980,7 @@ package lsq_ref_pkg;
       end
       for (int b = 0; b < ST_PIPES; b++) begin
         order_pick[b] = order_select[b];
-        order_select[b] = fresh[b];
+        order_select[b] = fresh_order[b];
         if (order_pick[b].valid && load_squashed(acting, first_load, order_pick[b].lq)) order_pick[b].valid = 0;
         if (order_select[b].valid && load_squashed(acting, first_load, order_select[b].lq)) order_select[b].valid = 0;
         order_compare[b] = '{default: '0};
@@ -860,54 +990,9 @@ package lsq_ref_pkg;
         end
       end
 
-      // SIGNATURE UPDATE
-      if (empty) begin
-        for (int k = 0; k < 4; k++) begin
-          for (int i = 0; i < 64; i++) begin
-            counter[k][i] = 0;
-          end
-        end
-      end else begin
-        int delta [4][64];
-        bit touched [4][64];
-        for (int k = 0; k < 4; k++) begin
-          for (int i = 0; i < 64; i++) begin
-            delta[k][i] = 0;
-            touched[k][i] = 0;
-          end
-          for (int b = 0; b < ST_PIPES; b++) begin
-            if (sta_live[b]) begin
-              delta[k][hash_row(sta_hash[b], k)]++;
-              touched[k][hash_row(sta_hash[b], k)] = 1;
-            end
-            if (removed[b] >= 0) begin
-              delta[k][hash_row(sq_hash[removed[b]], k)]--;
-              touched[k][hash_row(sq_hash[removed[b]], k)] = 1;
-            end
-          end
-          for (int i = 0; i < 64; i++) begin
-            if (touched[k][i] && counter[k][i] != 15) begin
-              int value = counter[k][i] + delta[k][i];
-              if (value < 0) begin
-                bench_error($sformatf("model counter %0d/%0d would fall below zero", k, i));
-                value = 0;
-              end
-              counter[k][i] = (value >= 15) ? 15 : value;
-            end
-          end
-        end
-      end
-
-      // STORE-QUEUE UPDATE
+      // REUSE, RELEASE AND FLUSH REMOVALS
       for (int b = 0; b < ST_PIPES; b++) begin
-        if (removed[b] >= 0) begin
-          int e = removed[b];
-          for (int k = 0; k < 4; k++) live[k][hash_row(sq_hash[e], k)]--;
-          if (sq_squashed[e]) walk_removals++;
-          sq_counted[e] = 0;
-          sq_pending[e] = 0;
-          sq_squashed[e] = 0;
-        end
+        if (sta_cycle1[b].valid) take_reuse(tag_entry(sta_cycle1[b].sq), sta_live[b]);
       end
       foreach (transfers[i]) begin
         if (transfers[i].cycle == cycle - RELEASE_DELAY) begin
@@ -922,24 +1007,25 @@ package lsq_ref_pkg;
         sq_valid[e] = 0;
         sq_data_valid[e] = 0;
         if (sq_counted[e]) begin
-          sq_pending[e] = 1;
-          sq_squashed[e] = 0;
+          sq_counted[e] = 0;
+          fresh.push_back('{entry: e, hash: sq_hash[e], squashed: 0, earliest: 0, latest: 0});
         end
       end
       if (acting) begin
         for (int e = 0; e < SQ_DEPTH; e++) begin
-          if (was_pending[e] && sq_pending[e]) begin
-            flush_rule_broken = 1;
-          end else if (was_live[e] && !tag_precedes(sq_tag[e], first_store)) begin
+          if ((sq_valid[e] || sq_data_valid[e] || sq_counted[e]) && !tag_precedes(sq_tag[e], first_store)) begin
             sq_valid[e] = 0;
             sq_data_valid[e] = 0;
             if (sq_counted[e]) begin
-              sq_pending[e] = 1;
-              sq_squashed[e] = 1;
+              sq_counted[e] = 0;
+              fresh.push_back('{entry: e, hash: sq_hash[e], squashed: 1, earliest: 0, latest: 0});
             end
           end
         end
       end
+      owe_removals(fresh);
+
+      // INSERTS AND DATA
       for (int b = 0; b < ST_PIPES; b++) begin
         if (sta_live[b]) begin
           int e = tag_entry(sta_cycle1[b].sq);
@@ -952,9 +1038,6 @@ package lsq_ref_pkg;
           sq_addr[e] = sta_cycle1[b].addr;
           sq_mask[e] = sta_cycle1[b].mask;
           sq_counted[e] = 1;
-          sq_pending[e] = 0;
-          sq_squashed[e] = 0;
-          for (int k = 0; k < 4; k++) live[k][hash_row(sta_hash[b], k)]++;
         end
         if (std_live[b]) begin
           int e = tag_entry(std_cycle1[b].sq);
@@ -964,13 +1047,20 @@ package lsq_ref_pkg;
         end
       end
 
-      // INVARIANT
-      for (int k = 0; k < 4; k++) begin
-        for (int i = 0; i < 64; i++) begin
-          if ((counter[k][i] != 15 && counter[k][i] != live[k][i]) || (live[k][i] > 0 && counter[k][i] == 0)) begin
-            bench_error($sformatf("model counter %0d/%0d is %0d with %0d counted stores", k, i, counter[k][i], live[k][i]));
+      // SATURATION
+      // A counter saturates at an insert edge that leaves 15 or more hashes on it.
+      for (int b = 0; b < ST_PIPES; b++) begin
+        if (sta_live[b]) begin
+          for (int k = 0; k < 4; k++) begin
+            int row = hash_row(sta_hash[b], k);
+            if (present(k, row, cycle + 1, 0) >= 15) must_saturate[k][row] = 1;
+            if (present(k, row, cycle + 1, 1) >= 15) may_saturate[k][row] = 1;
+            if (must_saturate[k][row]) may_saturate[k][row] = 1;
           end
         end
+      end
+      for (int i = owed.size() - 1; i >= 0; i--) begin
+        if (owed[i].latest <= cycle) owed.delete(i);
       end
 
       // LOAD CAM UPDATE

@@ -196,11 +196,17 @@ module lsq_tb;
     logic [3:0] strb;
     int         ready_delay;
     bit         early;
+    bit         paired;                  // a write with a read of the same offset beside it
+    bit         write_taken;
+    bit         read_taken;
+    bit         write_done;
+    bit         read_done;
     bit         accepted;
     longint     accept_edge;
     bit         done;
     bit         aborted;
     logic [1:0] resp;
+    logic [1:0] read_resp;
     logic [31:0] rdata;
   } axi_op_t;
 
@@ -223,10 +229,13 @@ module lsq_tb;
   bit          axi_rvalid_expected;
   logic [31:0] axi_rdata_expected;
   logic [1:0]  axi_rresp_expected;
+  bit          axi_status_read;
+  status_t     axi_status_expected;
   bit          ctrl_filter;
   bit          axi_recorded;
   logic [40:0] axi_outputs_recorded;
   int          phase_low_run;
+  longint      axi_restart_edge;
   int          double_run;
   int          single_run;
   logic        phase_previous;
@@ -239,7 +248,6 @@ module lsq_tb;
   function automatic logic [31:0] axi_read_value(logic [7:0] addr);
     case (addr)
       8'h00: return {30'd0, 1'b0, ctrl_filter};
-      8'h04: return {30'd0, model.saturated(), model.queue_empty()};
       8'h10: return driver.tally.loads;
       8'h14: return driver.tally.clears;
       8'h18: return driver.tally.searches;
@@ -284,7 +292,12 @@ module lsq_tb;
           bench_error($sformatf("BRESP %b, expected %b", s_axi_bresp, axi_bresp_expected));
         end
         if (s_axi_rvalid !== axi_rvalid_expected) bench_error($sformatf("RVALID %b, expected %b", s_axi_rvalid, axi_rvalid_expected));
-        if (s_axi_rvalid === 1'b1 && (s_axi_rresp !== axi_rresp_expected || s_axi_rdata !== axi_rdata_expected)) begin
+        if (s_axi_rvalid === 1'b1 && axi_status_read) begin
+          if (s_axi_rresp !== RESP_OKAY || !status_fits(axi_status_expected, s_axi_rdata)) begin
+            bench_error($sformatf("STATUS read response %b data %h, expected OKAY with %s", s_axi_rresp, s_axi_rdata,
+                                  status_text(axi_status_expected)));
+          end
+        end else if (s_axi_rvalid === 1'b1 && (s_axi_rresp !== axi_rresp_expected || s_axi_rdata !== axi_rdata_expected)) begin
           bench_error($sformatf("read response %b data %h, expected %b data %h", s_axi_rresp, s_axi_rdata,
                                 axi_rresp_expected, axi_rdata_expected));
         end
@@ -309,31 +322,37 @@ module lsq_tb;
       axi_bvalid_expected = 0;
       axi_rvalid_expected = 0;
       ctrl_filter = 1;
-      model.filter_enable = 1;
+      model.set_filter(1);
       if (axi_active) axi_finish(1);
     end else if (axi_armed) begin
       axi_regs_reset = 0;
       if (take_b) begin
         axi_bvalid_expected = 0;
-        if (axi_active && axi_current.write && axi_current.accepted) begin
+        if (axi_active && axi_current.write && axi_current.write_taken) begin
           axi_current.resp = s_axi_bresp;
-          axi_finish(0);
+          axi_current.write_done = 1;
+          if (!axi_current.paired || axi_current.read_done) axi_finish(0);
         end
       end
       if (take_r) begin
         axi_rvalid_expected = 0;
-        if (axi_active && !axi_current.write && axi_current.accepted) begin
-          axi_current.resp = s_axi_rresp;
+        if (axi_active && axi_current.read_taken && !axi_current.read_done) begin
+          if (axi_current.paired) axi_current.read_resp = s_axi_rresp;
+          else axi_current.resp = s_axi_rresp;
           axi_current.rdata = s_axi_rdata;
-          axi_finish(0);
+          axi_current.read_done = 1;
+          if (!axi_current.paired || axi_current.write_done) axi_finish(0);
         end
       end
       if (take_ar) begin
         axi_rvalid_expected = 1;
         axi_rresp_expected = axi_mapped(s_axi_araddr) ? RESP_OKAY : RESP_SLVERR;
         axi_rdata_expected = axi_read_value(s_axi_araddr);
-        if (axi_active && !axi_current.write) begin
-          axi_current.accepted = 1;
+        axi_status_read = s_axi_araddr == 8'h04;
+        axi_status_expected = model.status_read();
+        if (axi_active && (!axi_current.write || axi_current.paired)) begin
+          axi_current.read_taken = 1;
+          axi_current.accepted = !axi_current.paired || axi_current.write_taken;
           axi_current.accept_edge = axi_edges;
         end
       end
@@ -342,11 +361,12 @@ module lsq_tb;
         axi_bresp_expected = axi_mapped(s_axi_awaddr) ? RESP_OKAY : RESP_SLVERR;
         if (s_axi_awaddr == 8'h00 && s_axi_wstrb[0]) begin
           ctrl_filter = s_axi_wdata[0];
-          model.filter_enable = s_axi_wdata[0];
-          if (s_axi_wdata[1]) driver.clear_tally();
+          model.set_filter(s_axi_wdata[0]);
+          if (s_axi_wdata[1]) driver.clear_events();
         end
         if (axi_active && axi_current.write) begin
-          axi_current.accepted = 1;
+          axi_current.write_taken = 1;
+          axi_current.accepted = !axi_current.paired || axi_current.read_taken;
           axi_current.accept_edge = axi_edges;
         end
       end
@@ -379,9 +399,12 @@ module lsq_tb;
     end
     if (!axi_active && axi_queue.size() == 0 && axi_background && s_axi_aresetn) begin
       axi_queue.push_back('{id: -1, write: 0, addr: 8'h00, data: 0, strb: 0, ready_delay: driver.random.below(3),
-                            early: 0, accepted: 0, accept_edge: -1, done: 0, aborted: 0, resp: 0, rdata: 0});
+                            early: 0, paired: 0, write_taken: 0, read_taken: 0, write_done: 0, read_done: 0,
+                            accepted: 0, accept_edge: -1, done: 0, aborted: 0, resp: 0, read_resp: 0, rdata: 0});
     end
-    if (!axi_active && axi_queue.size() > 0 && (axi_queue[0].early ? released_now : s_axi_aresetn && !axi_reset_driven)) begin
+    if (!axi_active && axi_queue.size() > 0 &&
+        (axi_queue[0].early ? (released_now && double_run == 0) || (s_axi_aresetn && !axi_reset_driven && axi_edges == axi_restart_edge + 3)
+                            : s_axi_aresetn && !axi_reset_driven)) begin
       axi_current = axi_queue.pop_front();
       axi_active = 1;
       axi_wait = axi_current.ready_delay;
@@ -392,20 +415,25 @@ module lsq_tb;
         s_axi_wdata = axi_current.data;
         s_axi_wstrb = axi_current.strb;
         s_axi_awprot = 3'(driver.random.next());
-      end else begin
+      end
+      if (!axi_current.write || axi_current.paired) begin
         s_axi_arvalid = 1;
         s_axi_araddr = axi_current.addr;
         s_axi_arprot = 3'(driver.random.next());
       end
-    end else if (axi_active && axi_current.accepted) begin
-      s_axi_awvalid = 0;
-      s_axi_wvalid = 0;
-      s_axi_arvalid = 0;
-      if (axi_wait > 0) begin
-        axi_wait--;
-      end else begin
-        s_axi_bready = axi_current.write;
-        s_axi_rready = !axi_current.write;
+    end else if (axi_active) begin
+      if (axi_current.write_taken) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+      if (axi_current.read_taken) s_axi_arvalid = 0;
+      if (axi_current.accepted) begin
+        if (axi_wait > 0) begin
+          axi_wait--;
+        end else begin
+          s_axi_bready = axi_current.write;
+          s_axi_rready = !axi_current.write || axi_current.paired;
+        end
       end
     end
     if (!s_axi_awvalid) begin
@@ -436,6 +464,7 @@ module lsq_tb;
     if (s_axi_phase === 1'b1) begin
       if (phase_checked && phase_low_run >= 2) begin
         axi_hold_edges = 2;
+        axi_restart_edge = axi_edges;
         axi_armed = 1;
         axi_regs_reset = 1;
       end
@@ -451,9 +480,25 @@ module lsq_tb;
   function automatic int axi_issue(bit write, logic [7:0] addr, logic [31:0] data, logic [3:0] strb, int delay, bit early);
     int id = axi_next_id++;
     axi_queue.push_back('{id: id, write: write, addr: addr, data: data, strb: strb, ready_delay: delay, early: early,
-                          accepted: 0, accept_edge: -1, done: 0, aborted: 0, resp: 0, rdata: 0});
+                          paired: 0, write_taken: 0, read_taken: 0, write_done: 0, read_done: 0,
+                          accepted: 0, accept_edge: -1, done: 0, aborted: 0, resp: 0, read_resp: 0, rdata: 0});
     return id;
   endfunction
+
+  // A write and a read of one offset driven together are taken at one edge, and the read
+  // returns the value from before the write.
+  task automatic axi_write_read(logic [7:0] addr, logic [31:0] data, logic [31:0] old_value);
+    axi_op_t op;
+    int id = axi_next_id++;
+    axi_queue.push_back('{id: id, write: 1, addr: addr, data: data, strb: 4'hF, ready_delay: 0, early: 0,
+                          paired: 1, write_taken: 0, read_taken: 0, write_done: 0, read_done: 0,
+                          accepted: 0, accept_edge: -1, done: 0, aborted: 0, resp: 0, read_resp: 0, rdata: 0});
+    axi_wait_done(id, op);
+    if (op.resp !== RESP_OKAY || op.read_resp !== RESP_OKAY || op.rdata !== old_value) begin
+      bench_error($sformatf("write and read of %h at one edge: responses %b and %b, read %h, expected OKAY and %h",
+                            addr, op.resp, op.read_resp, op.rdata, old_value));
+    end
+  endtask
 
   task automatic axi_wait_done(int id, output axi_op_t op);
     int guard = 0;
@@ -492,13 +537,9 @@ module lsq_tb;
     if (data !== wanted) bench_error($sformatf("%s reads %h, expected %h", what, data, wanted));
   endtask
 
-  // Loads are held back while FILTER_EN changes, so no load meets it in flight.
   task automatic set_filter(bit enable);
-    driver.pause_loads = 1;
-    repeat (4) @(posedge clk);
     axi_write(8'h00, {30'd0, 1'b0, enable}, 4'hF, RESP_OKAY);
     repeat (4) @(posedge clk);
-    driver.pause_loads = 0;
   endtask
 
   // TEST-ACCESS PORT
@@ -507,6 +548,48 @@ module lsq_tb;
   localparam logic [3:0] IR_MBIST_START = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [31:0] IDCODE_VALUE = 32'h14C5_1001;
+
+  // TAP controller states, followed from TMS so that TDO can be held at 0 outside the shift states
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state;
+  bit         tap_known;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      tap_state <= TAP_RESET;
+      tap_known <= 1'b1;
+    end else if (tap_known) begin
+      if (tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tap_tdo !== 1'b0) begin
+        bench_error($sformatf("tap_tdo %b in TAP state %s, outside the shift states", tap_tdo, tap_state.name()));
+      end
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
 
   task automatic tap_step(bit tms, bit tdi, output bit tdo);
     tap_tms = tms;
@@ -633,6 +716,22 @@ module lsq_tb;
     return g;
   endfunction
 
+  // A granule whose four counter indices all equal the row, from the inverse permutation.
+  function automatic granule_t granule_for_row(int row);
+    logic [GA_W-1:0] permuted;
+    granule_t granule;
+    permuted = '0;
+    permuted[5:0] = 6'(row);
+    permuted[17:12] = 6'(row);
+    permuted[28:23] = 6'(row);
+    permuted[39:34] = 6'(row);
+    for (int j = 0; j < GA_W; j++) granule[(7 * j) % GA_W] = permuted[j];
+    for (int k = 0; k < 4; k++) begin
+      if (hash_row(granule_hash(granule), k) != row) bench_error($sformatf("granule for counter row %0d misses it", row));
+    end
+    return granule;
+  endfunction
+
   // A second granule with the same signature hash, from the inverse permutation.
   function automatic granule_t hash_twin(granule_t granule);
     logic [GA_W-1:0] permuted;
@@ -682,7 +781,7 @@ module lsq_tb;
     logic [31:0] data;
     wait_cycles(8);
     axi_read_expect(8'h00, {31'd0, ctrl_filter}, "CTRL");
-    axi_read_expect(8'h04, {30'd0, model.saturated(), model.queue_empty()}, "STATUS");
+    axi_read(8'h04, data, RESP_OKAY);
     for (int a = 8'h10; a <= 8'h2C; a += 4) begin
       axi_read(8'(a), data, RESP_OKAY);
     end
@@ -837,12 +936,20 @@ module lsq_tb;
     axi_background = 1;
     for (int round = 0; round < 5; round++) begin
       wait_cycles(450);
+      if (round == 1) axi_write(8'h00, 32'h3, 4'h1, RESP_OKAY);
       if (round == 2) begin
         axi_background = 0;
         set_filter(0);
         wait_cycles(200);
         set_filter(1);
         axi_background = 1;
+      end
+      if (round == 3) begin
+        driver.released_at = -1;
+        driver.hold_reset = 1;
+        wait_cycles(2 + driver.random.below(6));
+        driver.hold_reset = 0;
+        while (driver.released_at < 0 || driver.in_reset) @(posedge clk);
       end
       driver.ready_forced = 1;
       driver.ready_value = 0;
@@ -851,6 +958,83 @@ module lsq_tb;
     end
     axi_background = 0;
     stop_traffic("mixed");
+  endtask
+
+  // Both resets in mid-traffic stop axi_clk, with FILTER_EN cleared before. After the restart an
+  // AXI read of CTRL and core transfers are driven in their first accepting cycles, and CTRL must
+  // read its reset value even if no running axi_clk edge saw the AXI reset.
+  task automatic double_reset(bit axi_first);
+    granule_t granule;
+    instruction load;
+    instruction store;
+    int id;
+    axi_op_t op;
+    longint first_cycle;
+    longint first_edge;
+    random_profile(60);
+    axi_background = 1;
+    wait_cycles(150);
+    set_filter(0);
+    driver.released_at = -1;
+    driver.hold_reset = 1;
+    driver.mode = MODE_DIRECTED;
+    axi_reset_request = 1000;
+    wait_cycles(3);
+    axi_background = 0;
+    wait_cycles(12);
+    id = axi_issue(0, 8'h00, 32'h0, 4'h0, 0, 1);
+    if (axi_first) begin
+      axi_reset_request = 0;
+      wait_cycles(5);
+    end
+    driver.hold_reset = 0;
+    while (driver.released_at < 0 || driver.in_reset) @(posedge clk);
+    first_cycle = driver.released_at + 1;
+    granule = fresh_granule();
+    load = load_at(granule, 8'hFF, first_cycle, 1);
+    store = store_at(granule, 8'hFF, random_data(), first_cycle, first_cycle);
+    store.hold_commit = 1;
+    if (!axi_first) begin
+      wait_cycles(6);
+      axi_reset_request = 0;
+    end
+    axi_wait_done(id, op);
+    first_edge = axi_release_edge + 1;
+    if (axi_restart_edge + 3 > first_edge) first_edge = axi_restart_edge + 3;
+    if (op.aborted || op.accept_edge != first_edge || op.resp !== RESP_OKAY || op.rdata !== 32'h1) begin
+      bench_error($sformatf("read of CTRL after both resets, %s, taken at axi edge %0d with %h, first accepting edge is %0d (restart at %0d)",
+                            axi_first ? "AXI reset released first" : "core reset released first", op.accept_edge,
+                            op.rdata, first_edge, axi_restart_edge));
+    end
+    expect_answer(load, ANSWER_CLEAR, "load in the first cycle after both resets");
+    load = load_at(granule, 8'hF0, driver.now + 1, 2);
+    expect_answer(load, ANSWER_FORWARD, "load after both resets");
+    if (load.answered && load.answer_data !== lane_bytes(store.data, 8'hF0)) bench_error("forward after both resets");
+    store.hold_commit = 0;
+    stop_traffic("both resets");
+    audit_registers();
+  endtask
+
+  // A short core reset while the load pipes, the search queue and the search pipeline are full,
+  // and a load to the same granule in the first accepting cycle after it.
+  task automatic reset_busy_search(int offset);
+    granule_t granule = fresh_granule();
+    instruction store;
+    instruction load;
+    longint start;
+    wait_idle(300, "before a reset of a busy search");
+    store = store_at(granule, 8'hFF, random_data(), driver.now + 1, driver.now + 1);
+    start = driver.now + 4;
+    for (int i = 0; i < 15; i++) void'(load_at(granule, 8'h01 << (i % 8), start + i / 3, i % 3));
+    while (driver.now < start + 4 + offset) @(posedge clk);
+    driver.released_at = -1;
+    driver.hold_reset = 1;
+    wait_cycles(1 + offset % 2);
+    driver.hold_reset = 0;
+    while (driver.released_at < 0 || driver.in_reset) @(posedge clk);
+    load = load_at(granule, 8'hFF, driver.released_at + 1, 2);
+    expect_answer(load, ANSWER_CLEAR, "load in the first cycle after a reset of a busy search");
+    wait_idle(300, "reset of a busy search");
   endtask
 
   // RESETS
@@ -930,6 +1114,13 @@ module lsq_tb;
     wait_cycles(300);
     stop_traffic("AXI reset");
     audit_registers();
+
+    // CORE RESET OF A BUSY SEARCH
+    for (int offset = 0; offset < 8; offset++) reset_busy_search(offset);
+
+    // BOTH RESETS, EACH RELEASED FIRST
+    double_reset(1);
+    double_reset(0);
 
     // TAP RESET ALONE
     random_profile(60);
@@ -1038,11 +1229,16 @@ module lsq_tb;
     instruction again [4];
     instruction load;
     instruction walked;
+    instruction keeper;
+    granule_t kept;
     longint flush_cycle;
     for (int i = 0; i < 4; i++) granule[i] = fresh_granule();
+    kept = fresh_granule();
     wait_idle(300, "before the store-pipe flush");
     flush_cycle = driver.now + 4;
+    keeper = store_at(kept, 8'hFF, random_data(), driver.now, driver.now);
     for (int i = 0; i < 4; i++) store[i] = store_at(granule[i], 8'hFF, random_data(), -1, -1);
+    for (int i = 0; i < 6; i++) void'(load_at(kept, 8'h01 << i, flush_cycle - 1 + i / 3, i % 3));
     store[1].exact = 1;
     store[1].hold = 0;
     store[1].send_at = flush_cycle - 1;
@@ -1078,6 +1274,39 @@ module lsq_tb;
     wait_idle(300, "store-pipe flush");
   endtask
 
+  // A full store queue flushed at its tail, where every entry holds the other wrap bit and is a
+  // full queue older than the flush tag, so nothing may be squashed.
+  task automatic flush_full_queue(bit wrap);
+    instruction stores [$];
+    instruction load;
+    wait_idle(300, "before the full-queue flush");
+    while (driver.sq_tail != {wrap, 7'd0}) begin
+      void'(driver.add_store(fresh_granule(), 8'hFF, random_data()));
+      @(posedge clk);
+    end
+    wait_idle(300, "store tail before the full-queue flush");
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      stores.push_back(driver.add_store(fresh_granule(), 8'hFF, random_data()));
+      stores[$].hold_commit = 1;
+    end
+    while (!stores[$].sta_sent || !stores[$].std_sent) @(posedge clk);
+    wait_cycles(2);
+    driver.flush_point = driver.next_position;
+    driver.flush_sq_wanted = driver.sq_tail;
+    driver.flush_lq_wanted = driver.lq_tail;
+    driver.flush_cycle_wanted = -1;
+    driver.flush_wanted = 1;
+    while (driver.flush_wanted) @(posedge clk);
+    wait_cycles(2);
+    foreach (stores[i]) begin
+      load = load_at(stores[i].addr, 8'h01 << (i % 8), driver.now + 1 + i / 3, i % 3);
+    end
+    expect_answer(load, ANSWER_FORWARD, "load to the youngest store after the full-queue flush");
+    wait_cycles(8);
+    foreach (stores[i]) stores[i].hold_commit = 0;
+    wait_idle(400, "full-queue flush");
+  endtask
+
   task automatic test_flush();
     int walk_before;
     for (int lead = 0; lead <= 8; lead++) begin
@@ -1089,6 +1318,8 @@ module lsq_tb;
     wait_idle(300, "queue flushes");
     for (int lead = 0; lead <= 5; lead++) flush_order_stage(lead);
     flush_store_pipes();
+    flush_full_queue(0);
+    flush_full_queue(1);
 
     // Mid-stream flushes with the walk competing against drains.
     random_profile(70);
@@ -1142,10 +1373,38 @@ module lsq_tb;
       wait_idle(300, "saturation");
       axi_read_expect(8'h04, 32'h1, "STATUS after the queue emptied");
     end
+
+    // EVERY COUNTER
+    // Sixteen stores to a granule whose four indices all equal one row saturate that row in every
+    // partition, and a full queue takes several rows at once.
+    for (int first = 0; first < 64; first += SQ_DEPTH / 16) begin
+      granule_t granules [$];
+      instruction stores [$];
+      instruction last;
+      for (int row = first; row < first + SQ_DEPTH / 16 && row < 64; row++) granules.push_back(granule_for_row(row));
+      for (int n = 0; n < 16; n++) begin
+        foreach (granules[i]) begin
+          instruction item = driver.add_store(granules[i], 8'hFF, random_data());
+          item.hold_commit = 1;
+          stores.push_back(item);
+        end
+      end
+      wait_cycles(SQ_DEPTH / 2 + 4);
+      axi_read_expect(8'h04, 32'h2, "STATUS with saturated rows");
+      foreach (stores[i]) stores[i].hold_commit = 0;
+      while (!stores[$].drained) begin
+        last = driver.add_load(granules[driver.random.below(granules.size())], driver.random.access_mask());
+        @(posedge clk);
+      end
+      wait_idle(300, "counter rows");
+      foreach (granules[i]) last = driver.add_load(granules[i], driver.random.access_mask());
+      expect_answer(last, ANSWER_CLEAR, "load after saturated rows left");
+    end
   endtask
 
   // AXI AND TAP
   task automatic test_axi_tap();
+    logic [7:0] unaligned [4] = '{8'h01, 8'h06, 8'h11, 8'h2E};
     logic [31:0] data;
     logic [31:0] captured;
     logic [11:0] status;
@@ -1173,6 +1432,15 @@ module lsq_tb;
     axi_read(8'h0C, data, RESP_SLVERR);
     axi_read(8'h30, data, RESP_SLVERR);
     axi_read(8'hFC, data, RESP_SLVERR);
+    foreach (unaligned[i]) begin
+      axi_read(unaligned[i], data, RESP_SLVERR);
+      if (data !== 0) bench_error($sformatf("unaligned read of %h returns %h", unaligned[i], data));
+    end
+    axi_write(8'h01, 32'h0, 4'hF, RESP_SLVERR);
+    axi_read_expect(8'h00, 32'h1, "CTRL after an unaligned write");
+    axi_write_read(8'h00, 32'h0, 32'h1);
+    axi_write_read(8'h00, 32'h1, 32'h0);
+    axi_read_expect(8'h00, 32'h1, "CTRL after writes beside reads");
 
     // EVENT COUNTERS
     random_profile(60);
@@ -1186,6 +1454,21 @@ module lsq_tb;
     end
     axi_write(8'h00, 32'h3, 4'h1, RESP_OKAY);
     axi_read_expect(8'h00, 32'h1, "CTRL after CLEAR_EVENTS");
+    audit_registers();
+
+    // CLEAR_EVENTS IN FULL TRAFFIC
+    // Drains and flushes go on in every cycle around the clear, which shows where each counter
+    // draws the line.
+    driver.mode = MODE_WORKLOAD;
+    driver.in_order = 1;
+    driver.pool.delete();
+    for (int i = 0; i < 8; i++) driver.pool.push_back(fresh_granule());
+    wait_cycles(120);
+    driver.empty_flushes = 1;
+    axi_write(8'h00, 32'h3, 4'h1, RESP_OKAY);
+    driver.empty_flushes = 0;
+    wait_cycles(40);
+    stop_traffic("events cleared in full traffic");
     audit_registers();
 
     // TAP
@@ -1213,6 +1496,9 @@ module lsq_tb;
     do begin
       mbist_status(status);
       polls++;
+      if (status !== 12'h000 && status !== 12'h001 && status !== 12'h006) begin
+        bench_error($sformatf("MBIST status %b during a run, expected 000000000001 while busy", status));
+      end
     end while (status[1] !== 1'b1 && polls < 200);
     if (status !== 12'b0000_0000_0110) bench_error($sformatf("MBIST status %b, expected done and pass", status));
     $display("axi_tap: MBIST done after %0d status polls, status %b", polls, status);
@@ -1232,7 +1518,9 @@ module lsq_tb;
     tap_scan(0, 1, 32'd1, captured);
     tap_instruction(IR_MBIST_STATUS);
     repeat (4) mbist_status(status);
-    if (status[3] !== 1'b1 || status[0] !== 1'b0) bench_error($sformatf("MBIST start outside reset: status %b", status));
+    if (status !== 12'h00E) begin
+      bench_error($sformatf("MBIST start outside reset: status %b, expected refused with the last done and pass kept", status));
+    end
     load = load_at(granule, 8'hF0, driver.now + 1, 2);
     expect_answer(load, ANSWER_FORWARD, "load after a refused MBIST start");
     if (load.answered && load.answer_data !== lane_bytes(store.data, 8'hF0)) bench_error("store data lost to a refused MBIST start");
@@ -1247,7 +1535,7 @@ module lsq_tb;
     tap_scan(0, 1, 32'd1, captured);
     tap_instruction(IR_MBIST_STATUS);
     mbist_status(status);
-    if (status[0] !== 1'b1) bench_error($sformatf("MBIST status %b while a run should be busy", status));
+    if (status !== 12'h001) bench_error($sformatf("MBIST status %b while a run should be busy", status));
     driver.hold_reset = 0;
     while (driver.released_at < 0 || driver.in_reset) @(posedge clk);
     granule = fresh_granule();
@@ -1256,8 +1544,8 @@ module lsq_tb;
     store.hold_commit = 1;
     expect_answer(load, ANSWER_CLEAR, "load in the first cycle after an aborted MBIST run");
     repeat (3) mbist_status(status);
-    if (status[3] !== 1'b1 || status[0] !== 1'b0 || status[1] !== 1'b0) begin
-      bench_error($sformatf("MBIST run cut short by the core reset release: status %b", status));
+    if (status !== 12'h008) begin
+      bench_error($sformatf("MBIST run cut short by the core reset release: status %b, expected refused only", status));
     end
     load = load_at(granule, 8'h3C, driver.now + 1, 0);
     expect_answer(load, ANSWER_FORWARD, "load after an aborted MBIST run");
@@ -1335,7 +1623,7 @@ module lsq_tb;
     end
     reused = store_at(new_granule, 8'hFF, random_data(), driver.now + 1, driver.now + 1);
     if (reused.tag[6:0] != first.tag[6:0]) bench_error("reuse with an owed hash: entry was not reused");
-    load = load_at(old_granule, 8'hFF, driver.now + 2, 0);
+    load = load_at(old_granule, 8'hFF, driver.now + 3, 0);
     expect_answer(load, ANSWER_CLEAR, "load after the reuse removed the old hash");
     load = load_at(new_granule, 8'h0F, driver.now + 1, 1);
     expect_answer(load, ANSWER_FORWARD, "load to the reusing store");
@@ -1366,6 +1654,96 @@ module lsq_tb;
     if (!middle.squash_named || driver.squash_target != middle) bench_error("same-cycle stores did not squash the oldest younger load");
     driver.auto_flush = 1;
     wait_idle(300, "same-cycle case");
+  endtask
+
+  // The oldest younger load is the first at or after the store's LQ boundary, so a load past the
+  // last LQ entry is younger than one at the boundary's end of the queue.
+  task automatic review_order_wrap(int bank, bit both);
+    granule_t granule = fresh_granule();
+    instruction pad;
+    instruction store;
+    instruction loads [4];
+    instruction wanted;
+    longint start;
+    wait_idle(300, "before ordering across the LQ wrap");
+    if (driver.sq_tail[0] != bank[0]) pad = driver.add_store(fresh_granule(), 8'hFF, random_data());
+    while (tag_entry(driver.lq_tail) != LQ_DEPTH - 2) begin
+      void'(driver.add_load(fresh_granule(), driver.random.access_mask()));
+      @(posedge clk);
+    end
+    wait_idle(300, "LQ tail before the wrap");
+    store = store_at(granule, 8'hFF, random_data(), -1, -1);
+    start = driver.now + 1;
+    for (int i = 0; i < 4; i++) begin
+      bit aliasing = (i == 3) || (i == 1 && both);
+      loads[i] = load_at(aliasing ? granule : fresh_granule(), 8'h01 << i, start + i / 3, i % 3);
+    end
+    wanted = both ? loads[1] : loads[3];
+    store.hold = 0;
+    store.exact = 1;
+    store.send_at = start + 3;
+    store.hold_std = 0;
+    store.exact_std = 1;
+    store.std_at = start + 3;
+    wait_cycles(12);
+    if (!wanted.squash_named || loads[0].squash_named || loads[2].squash_named || (!both && loads[1].squash_named)) begin
+      bench_error($sformatf("store %0h with LQ boundary %0h did not squash load %0h across the LQ wrap", store.tag,
+                            store.boundary, wanted.tag));
+    end
+    wait_idle(400, "ordering across the LQ wrap");
+  endtask
+
+  // A batch of stores ahead of a batch of loads, each store aliasing one load, with a gap of
+  // unrelated loads between them. The store addresses arrive one a cycle after every load, so
+  // each ordering check names its own load.
+  task automatic order_batch(tag_t first_tag, int gap, int count, int pipe_offset);
+    instruction stores [$];
+    instruction loads [$];
+    longint start;
+    longint first_store;
+    wait_idle(300, "before an ordering batch");
+    while (driver.lq_tail != first_tag) begin
+      if (driver.loads_held() < LQ_DEPTH) void'(driver.add_load(fresh_granule(), driver.random.access_mask()));
+      @(posedge clk);
+    end
+    wait_idle(300, "LQ tail before an ordering batch");
+    driver.auto_flush = 0;
+    for (int j = 0; j < count; j++) begin
+      stores.push_back(store_at(fresh_granule(), 8'hFF, random_data(), -1, driver.now + 1 + j / 2));
+    end
+    start = driver.now + 2;
+    for (int j = 0; j < gap; j++) void'(load_at(fresh_granule(), 8'hFF, start + j / 3, j % 3));
+    start += gap / 3 + 1;
+    for (int j = 0; j < count; j++) begin
+      loads.push_back(load_at(stores[j].addr, 8'h01 << (j % 8), start + j / 3, (j + pipe_offset) % 3));
+    end
+    first_store = start + count / 3 + 2;
+    for (int j = 0; j < count; j++) begin
+      stores[j].hold = 0;
+      stores[j].exact = 1;
+      stores[j].send_at = first_store + j;
+    end
+    while (driver.now < first_store + count + 8) @(posedge clk);
+    foreach (loads[j]) begin
+      if (!loads[j].squash_named) begin
+        bench_error($sformatf("store %0h with LQ boundary %0h did not squash load %0h from pipe %0d", stores[j].tag,
+                              stores[j].boundary, loads[j].tag, loads[j].pipe));
+      end
+    end
+    driver.auto_flush = 1;
+    wait_idle(400, "ordering batch");
+  endtask
+
+  // Every LQ entry is named by a squash from each load pipe, once at or after the stores' LQ
+  // boundary without a wrap and once past the wrap of a boundary at the last entry, with both
+  // wrap bits over the passes.
+  task automatic review_order_sweep();
+    for (int pass = 0; pass < LD_PIPES; pass++) begin
+      for (int part = 0; part < 3; part++) begin
+        order_batch({1'(pass + part), 7'(32 * part)}, 0, 32, pass);
+        order_batch({1'(pass + part + 1), 7'(LQ_DEPTH - 1)}, 32 * part, 32, pass);
+      end
+    end
   endtask
 
   task automatic review_lane_order();
@@ -1488,6 +1866,8 @@ module lsq_tb;
     review_double_removal();
     review_reuse_owed();
     review_same_cycle();
+    for (int i = 0; i < 4; i++) review_order_wrap(i % 2, i / 2);
+    review_order_sweep();
     review_lane_order();
     review_oldest_load();
     review_overflow();
@@ -1502,7 +1882,6 @@ module lsq_tb;
   // RUN
   task automatic finish_run();
     wait_cycles(10);
-    if (model.flush_rule_broken) bench_error("bench placed a flush where removal order is open");
     if (bench_errors == 0) begin
       $display("run %s seed %0d: %0d cycles, %0d answers, %0d commits, %0d drains, %0d searches, %0d squashes, %0d flushes",
                test_name, seed, cycle, driver.answers_total, driver.commits_total, driver.drains_total,
@@ -1557,6 +1936,8 @@ module lsq_tb;
     cycle = 0;
     cycle_limit = 60000;
     tap_clock_on = 0;
+    tap_known = 0;
+    tap_state = TAP_RESET;
     axi_active = 0;
     axi_next_id = 0;
     axi_background = 0;
@@ -1569,9 +1950,11 @@ module lsq_tb;
     axi_hold_edges = 0;
     axi_bvalid_expected = 0;
     axi_rvalid_expected = 0;
+    axi_status_read = 0;
     ctrl_filter = 1;
     axi_recorded = 0;
     phase_low_run = 0;
+    axi_restart_edge = -10;
     double_run = 0;
     single_run = 0;
     phase_previous = 0;
