@@ -171,7 +171,7 @@ module lsq
 
   always_comb begin
     for (int b = 0; b < ST_PIPES; b++) begin
-      sta_cancel[b] = flush_valid && !tag_precedes(sta_sq_idx[b*TAG_W +: TAG_W], flush_sq_idx);
+      sta_cancel[b] = flush_valid && !store_tag_precedes(sta_sq_idx[b*TAG_W +: TAG_W], flush_sq_idx);
     end
   end
 

@@ -92,6 +92,20 @@ package lsq_pkg;
     return index_below(a[IDX_W-1:0], b[IDX_W-1:0]) ^ (a[TAG_W-1] ^ b[TAG_W-1]);
   endfunction
 
+  // The same order for store tags. Store entry numbers stay below 2**SQ_ENTRY_W, so the compare
+  // skips the upper bits of the field, which takes a gate off the flush cancel on the ports.
+  localparam int SQ_ENTRY_W = $clog2(SQ_DEPTH);
+
+  function automatic logic store_tag_precedes(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
+    logic [IDX_W-1:0] a_entry;
+    logic [IDX_W-1:0] b_entry;
+    a_entry = '0;
+    b_entry = '0;
+    a_entry[SQ_ENTRY_W-1:0] = a[SQ_ENTRY_W-1:0];
+    b_entry[SQ_ENTRY_W-1:0] = b[SQ_ENTRY_W-1:0];
+    return index_below(a_entry, b_entry) ^ (a[TAG_W-1] ^ b[TAG_W-1]);
+  endfunction
+
   // SELECT TREES
   localparam int TREE_W = 1 << IDX_W;            // request width of a select tree
 
