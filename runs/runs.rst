@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one flow run on the full design. Slack is at the slow corner with placement parasitics and
+ideal clocks, from the ``func`` constraints, and rests on the typical-only macro view, so it is an
+estimate. Hold, overflow and DRC count need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells placed
+     - Cell area (um2)
+     - Core (um)
+   * - place1
+     - ``SQ_DEPTH`` 96, first datapath
+     - detailed placement
+     - -7077
+     - -14549
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - 186.84 x 140.13
+   * - place3
+     - ``SQ_DEPTH`` 64, restructured datapath, test reset from the TAP
+     - detailed placement
+     - -89.0
+     - -188.1
+     - not timed
+     - not routed
+     - not routed
+     - 68,537
+     - 10,184
+     - 184.68 x 138.51
+
+Records: ``place1.rst`` and ``place3.rst``. The layout picture of place3 is ``place3_layout.png``.
