@@ -1,0 +1,75 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_THREADS := 8
+FLOW_DIR := $(abspath $(FLOW_BUILD))
+FLOW_MACRO_LIB := $(FLOW_DIR)/objects/fakeregfile_64x64.lib
+FLOW_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on make's command line. DFFHQx4 has
+# no scan twin, which leaves DFFHQN for every flop.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  RESULTS_DIR=$(FLOW_DIR) LOG_DIR=$(FLOW_DIR)/logs REPORTS_DIR=$(FLOW_DIR)/reports \
+  OBJECTS_DIR=$(FLOW_DIR)/objects NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(FLOW_VERILOG),VERILOG_FILES='$(abspath $(FLOW_VERILOG))') \
+  $(if $(FLOW_SDC),SDC_FILE='$(abspath $(FLOW_SDC))')
+
+# Each stage reads its own section of config.mk, and a copy of that section is only rewritten
+# when it changes, so that an edit reruns the flow from the stage that it belongs to.
+define flow-settings
+$(FLOW_DIR)/$(1).settings: flow/config.mk
+	@mkdir -p $$(@D)
+	@awk '/^# [A-Z ]+$$$$/ { keep = index(" $(2) ", " " $$$$2 " ") > 0 } keep' $$< > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+$(eval $(call flow-settings,synth,DESIGN LIBRARIES SYNTHESIS))
+$(eval $(call flow-settings,floorplan,FLOORPLAN))
+$(eval $(call flow-settings,place,PLACEMENT))
+
+.PHONY: synth floorplan place
+synth: $(FLOW_DIR)/1_synth.odb
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# MACRO VIEW
+$(FLOW_MACRO_LIB): flow/scripts/macro_liberty.tcl
+	tclsh $< $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
+
+# SYNTHESIS
+# A change of constraints alone reloads the netlist with them and keeps the mapping.
+$(FLOW_DIR)/1_2_yosys.v: $(or $(FLOW_VERILOG),$(FLOW_SOURCES)) $(FLOW_DIR)/synth.settings \
+    $(FLOW_MACRO_LIB)
+	$(FLOW_ORFS) clean_synth
+	$(FLOW_ORFS) $@
+
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_2_yosys.v $(wildcard flow/constraints/*.sdc)
+	cp $(or $(FLOW_SDC),flow/constraints/lsq_flow.sdc) $(FLOW_DIR)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth
+
+# FLOORPLAN
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/floorplan.settings \
+    flow/scripts/outline.tcl flow/scripts/scan_replace.tcl flow/scripts/macros.tcl \
+    flow/scripts/grid.tcl flow/scripts/check_grid.tcl
+	$(FLOW_ORFS) do-floorplan
+
+# PLACEMENT
+# The placed design is timed again in each sign-off mode at the slow corner, next to the flow's
+# own constraints, which leave scan_en free.
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.settings \
+    flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/check_place.tcl \
+    flow/scripts/mode_timing.tcl flow/scripts/picture.tcl
+	$(FLOW_ORFS) do-place
+	libraries="$$($(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	for mode in flow func shift; do \
+	  LSQ_LIBS="$$libraries" LSQ_DB=$@ LSQ_SDC=flow/constraints/lsq_$$mode.sdc \
+	    LSQ_REPORT=$(FLOW_DIR)/reports/3_timing_$$mode.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/mode_timing.tcl \
+	    > $(FLOW_DIR)/logs/3_timing_$$mode.log 2>&1 || exit 1; \
+	  grep '^mode_timing:' $(FLOW_DIR)/logs/3_timing_$$mode.log; \
+	done
+	LSQ_DB=$@ LSQ_PICTURE=$(FLOW_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/picture.tcl > $(FLOW_DIR)/logs/3_picture.log 2>&1

@@ -3,9 +3,9 @@
 # Each keeps a bound of one core period on its wires and logic, without clock latency, and has no
 # hold check. The clocks are not put in asynchronous groups, which would drop the bound. The clk
 # side is named by its clock, because the flow replaces those flops with scan flops.
-set start_toggle [find_cells u_tap.mbist_start_toggle*]
-set busy_sync [find_cells u_tap.u_busy_sync.first_stage*]
-set status_capture [find_cells u_tap.dr_shift*]
+set start_toggle [find_registers u_tap.mbist_start_toggle*]
+set busy_sync [find_registers u_tap.u_busy_sync.first_stage*]
+set status_capture [find_registers u_tap.dr_shift*]
 
 # The MBIST_START toggle enters the engine through a two-flop synchroniser.
 set_max_delay 1111 -ignore_clock_latency -from $start_toggle -to [get_clocks clk]
@@ -25,12 +25,13 @@ set_false_path -hold -from [get_clocks clk] -to $status_capture
 
 # TEST RESET
 # The engine's reset synchroniser is cleared from u_tap.test_reset_n, a tap_tck flop that TRST
-# clears at once, and its release is resynchronised by two clk edges. The flop's clear-to-output arc
-# is cut so that the port's 8 ns budget against tap_tck is not counted against clk; the clear itself
-# stays timed at the TAP's own flops, and the flop's clocked output keeps a bound of one core period.
-set test_reset [find_cells u_tap.test_reset_n*]
+# clears at once, and its release is resynchronised by two clk edges.
+set test_reset [find_registers u_tap.test_reset_n*]
+set reset_sync [find_registers u_mbist.u_reset_sync.*]
+# The flop's clear-to-output arc is cut, so that the port's 8 ns budget against tap_tck is not
+# counted against clk. The clear itself stays timed at the TAP's own flops.
 set_disable_timing -from RESETN -to QN $test_reset
-set reset_sync [find_cells u_mbist.u_reset_sync.*]
+# The flop's clocked output keeps a bound of one core period to the synchroniser's clear pins.
 set_max_delay 1111 -ignore_clock_latency -from $test_reset -to $reset_sync
 # Release is resynchronised, so the clear pins have no hold or removal requirement against clk.
 set_false_path -hold -from $test_reset -to $reset_sync

@@ -1,0 +1,52 @@
+LSQ_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+LSQ_ROOT := $(abspath $(LSQ_FLOW)/..)
+
+# DESIGN
+export DESIGN_NAME = lsq
+export PLATFORM = asap7
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(addprefix $(LSQ_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(LSQ_ROOT)/design.json'))['files']))"))
+endif
+export SDC_FILE = $(LSQ_FLOW)/constraints/lsq_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# LIBRARIES
+# The first threshold voltage named gives the flops, ties and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(OBJECTS_DIR)/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock full-adder map (FAx1, HAxp5) is slow at SS, so adders are left to ABC's delay mapping.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE :=
+
+# FLOORPLAN
+# The core is sized for the routed design. Scan adds the SDFH-to-DFFHQN difference of every
+# flop, and clock tree, repair and hold buffers add 8 to 24% after that, of which we take the middle.
+export LSQ_UTILISATION = 0.54
+export LSQ_ROUTED_GROWTH = 1.16
+export LSQ_GROWTH_RANGE = 1.08 1.24
+export PRE_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/outline.tcl
+export POST_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/scan_replace.tcl
+export LSQ_MACRO_CHANNEL = 10.0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.81
+export MACRO_PLACEMENT_TCL = $(LSQ_FLOW)/scripts/macros.tcl
+export PDN_TCL = $(LSQ_FLOW)/scripts/grid.tcl
+export POST_PDN_TCL = $(LSQ_FLOW)/scripts/check_grid.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSQ_FLOW)/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LSQ_FLOW)/scripts/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(LSQ_FLOW)/scripts/check_place.tcl
