@@ -218,7 +218,7 @@ East edge
 
 While ``fwd_valid`` is low, ``fwd_lq_idx``, ``fwd_status`` and ``fwd_data`` are zero, and while
 ``fwd_squash_valid`` is low, ``fwd_squash_lq_idx`` is zero. A lane of ``fwd_chk_status`` whose valid is low
-carries no meaning. A drain lane that is not valid holds stale address, mask and data.
+carries no meaning. The address, mask and data of a drain lane that is not valid carry no meaning, and may change.
 
 South edge
 ~~~~~~~~~~
