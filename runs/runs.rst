@@ -41,5 +41,17 @@ estimate. Hold, overflow and DRC count need a clock tree and routing, which no r
      - 68,537
      - 10,184
      - 184.68 x 138.51
+   * - place4
+     - as place3, store tags compared on the entry bits in use for the flush cancel
+     - detailed placement
+     - -45.4
+     - -119.4
+     - not timed
+     - not routed
+     - not routed
+     - 70,341
+     - 10,239
+     - 184.68 x 138.51
 
-Records: ``place1.rst`` and ``place3.rst``. The layout picture of place3 is ``place3_layout.png``.
+Records: ``place1.rst``, ``place3.rst`` and ``place4.rst``, with layout pictures ``place3_layout.png`` and
+``place4_layout.png``.

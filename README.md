@@ -6,7 +6,7 @@ words, forwards store data to loads, checks memory ordering, and drains two comm
 cache. A counting signature (four partitions of 64 saturating counters) lets most loads skip the search of
 the store queue. Store addresses and data sit in eight 64x64 two-port register-file macros.
 
-![Placed layout of run place3: the eight macros in the north-east, logic to the west and south](runs/place3_layout.png)
+![Placed layout of run place4: the eight macros in the north-east, logic to the west and south](runs/place4_layout.png)
 
 **Status: not signed off.** The RTL, its testbench and reference model, the Murphi models, the
 constraints by mode and the flow through detailed placement are in place and run. No clock tree, routing,
@@ -25,12 +25,12 @@ typical-only macro view, so it is an estimate.
 | stores drained | at least 1950 per 1000 cycles | 1990 | bench `workload` |
 | searches | at least 950 per 1000 cycles | 979 | bench `workload` |
 | forwarding latency | at most 7 cycles | 7 | bench `latency` |
-| core clock | 1111 ps at SS, 0.63 V, 100 C | worst setup -89.0 ps placed (func), +987.4 ps (shift) | place3 |
-| placed cells | about 50,000 | 68,537 at `SQ_DEPTH` 64, the smallest allowed depth | place3 |
-| utilisation | 54%, 4:3 outline | 47.61% placed (50.8 to 57.2% projected once routed), core 184.68 x 138.51 um | place3 |
-| SLVT share | at most 35% of cells | 9.9% of placed cells | place3 |
-| full scan | chains through every scanned flop | 16 chains of 648 or 649 flops | place3 |
-| pin sides, layers, macro orientation | as the floorplan | all 996 pins on their edges, signals M2 to M7, macros MY | place3 (`scripts/check_floorplan.tcl`) |
+| core clock | 1111 ps at SS, 0.63 V, 100 C | worst setup -45.4 ps placed (func), +987.5 ps (shift) | place4 |
+| placed cells | about 50,000 | 70,341 at `SQ_DEPTH` 64, the smallest allowed depth | place4 |
+| utilisation | 54%, 4:3 outline | 47.83% placed (51.0 to 57.4% projected once routed), core 184.68 x 138.51 um | place4 |
+| SLVT share | at most 35% of cells | 7.8% of placed cells | place4 |
+| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 10,668 flops | place4 |
+| pin sides, layers, macro orientation | as the floorplan | all 996 pins on their edges, signals M2 to M7, macros MY | place4 (`scripts/check_floorplan.tcl`) |
 | constraints | locked budgets, uncertainty, derates | `sdc`, `constrained`, `exceptions` pass | `signoff run --early` on place3 |
 | skew, insertion delay | 80 ps, 350 ps (420 ps through the divider) | not measured: no clock tree yet | none |
 | hold | clean at FF | not measured: no clock tree yet | none |
@@ -42,10 +42,10 @@ typical-only macro view, so it is an estimate.
 | command | what it does |
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/lsq.toml --only lock,design,bench,mutants` |
-| `make ci` | what `.ci/run` runs: the test command, the flow through global placement, `signoff run --early` on the placed database and the floorplan rules |
+| `make ci` | what `.ci/run` runs: the test command, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan rules |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI; needs the Debian package `rumur`) |
 | `make synth floorplan place` | the flow stages, each saving its database under `build/flow/` |
-| `make global-place early check-floorplan` | the flow through global placement, `signoff run --early` on it, and the floorplan rules |
+| `make early check-floorplan` | `signoff run --early` on the placed database, and the floorplan rules |
 
 Tools: the installed `signoff` command (version 1.6d) is the project's sign-off and is needed for `make test`;
 Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7
