@@ -18,6 +18,7 @@ bench-rtl:
 
 include flow/flow.mk
 include model/model.mk
+include tests/tests.mk
 
 # CONTINUOUS INTEGRATION
 # CI takes the flow through detailed placement and holds that database to the constraints, taps and

@@ -253,16 +253,21 @@ module lsq_search
   end
 
   // Slots of squashed loads stay in the queue and pass their turn unsearched.
+  // Entries are copied before a field is read, since Icarus cannot select a field of an
+  // array element, and the four-state check runs there.
   always_comb begin
+    request_t entry;
     for (int s = 0; s < SQUEUE_DEPTH; s++) begin
       incoming_lq_idx[s] = '0;
       for (int p = 0; p < LD_PIPES; p++) begin
-        incoming_lq_idx[s] |= write_source[s][p] ? held[p].lq_idx : '0;
+        entry = held[p];
+        incoming_lq_idx[s] |= write_source[s][p] ? entry.lq_idx : '0;
       end
+      entry = slot[s];
       if (write_pending[s]) begin
         slot_dead_next[s] = squashed(flush_active, flush_lq_idx, incoming_lq_idx[s]);
       end else begin
-        slot_dead_next[s] = slot_dead[s] || squashed(flush_active, flush_lq_idx, slot[s].lq_idx);
+        slot_dead_next[s] = slot_dead[s] || squashed(flush_active, flush_lq_idx, entry.lq_idx);
       end
     end
   end
