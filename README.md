@@ -8,10 +8,12 @@ the store queue. Store addresses and data sit in eight 64x64 two-port register-f
 
 ![Placed layout of run place4: the eight macros in the north-east, logic to the west and south](runs/place4_layout.png)
 
-**Status: not signed off.** The RTL, its testbench and reference model, the Murphi models, the
-constraints by mode and the flow through detailed placement are in place and run. No clock tree, routing,
-GDS or whole `signoff run` has been made yet, so every layout, power and IR target below is still open.
-The specification and the interface specification are in `doc/`, with the design review in
+**Status: not signed off.** The RTL, its testbench and reference model, the Murphi models
+(`make model`, `doc/models.rst`), the constraints by mode and the flow through detailed placement are in
+place and run, and so are the project's four-state reset check (`make xcheck`) and scan shift simulation
+(`make scan-shift`, on the placed netlist). No routed database, GDS or whole `signoff run` has been made
+yet, so every layout, power and IR target below is still open, and RTL freeze is not declared. The
+specification and the interface specification are in `doc/`, with the design review in
 `doc/design_review.rst`.
 
 ## Targets and measured results
@@ -29,7 +31,8 @@ typical-only macro view, so it is an estimate.
 | placed cells | about 50,000 | 70,341 at `SQ_DEPTH` 64, the smallest allowed depth | place4 |
 | utilisation | 54%, 4:3 outline | 47.83% placed (51.0 to 57.4% projected once routed), core 184.68 x 138.51 um | place4 |
 | SLVT share | at most 35% of cells | 7.8% of placed cells | place4 |
-| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 10,668 flops | place4 |
+| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 10,668 flops; 4096 bits shifted through and returned | place4, `make scan-shift` |
+| known outputs after reset | no control output unknown | all 12 control outputs known in every cycle of the idle window | `make xcheck` |
 | pin sides, layers, macro orientation | as the floorplan | all 996 pins on their edges, signals M2 to M7, macros MY | place4 (`scripts/check_floorplan.tcl`) |
 | constraints | locked budgets, uncertainty, derates | `sdc`, `constrained`, `exceptions` pass | `signoff run --early` on place3 |
 | skew, insertion delay | 80 ps, 350 ps (420 ps through the divider) | not measured: no clock tree yet | none |
@@ -44,6 +47,8 @@ typical-only macro view, so it is an estimate.
 | `make test` | the test command: `signoff run signoff/lsq.toml --only lock,design,bench,mutants` |
 | `make ci` | what `.ci/run` runs: the test command, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan rules |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI; needs the Debian package `rumur`) |
+| `make xcheck` | four-state simulation in Icarus: no control output is unknown after reset |
+| `make scan-shift` | a pattern shifted through all 16 scan chains of the placed netlist |
 | `make synth floorplan place` | the flow stages, each saving its database under `build/flow/` |
 | `make early check-floorplan` | `signoff run --early` on the placed database, and the floorplan rules |
 
