@@ -285,6 +285,7 @@ begin
   return sq_distance(sq_alloc, sq_release) + lq_distance(lq_alloc, lq_commit) < LIVE_LIMIT;
 end;
 
+-- The core commits whenever it may, and its other actions wait for that
 function commit_possible(): boolean;
 begin
   if oldest_is_store() then
@@ -797,7 +798,7 @@ begin
   end;
 end;
 
--- LSQ: DRAIN, RELEASE AND REMOVAL
+-- LSQ: DRAIN AND RELEASE
 rule "LSQ offers the oldest committed store to the cache"
   transfer_count < TRANSFER_SLOTS & entry[drain_ptr % SQ_SIZE].state = LS_COMMITTED
 ==>

@@ -9,6 +9,7 @@ const
   LOAD_PIPES: 3;
   QUEUE_SLOTS: 3;
   RELEASE_DELAY: 7;              -- QUEUE_SLOTS + 4, as 12 is for eight slots
+  STORE_RELEASE_DELAY: 2;        -- in store traffic, where no load can see it
   STORES_WITH_LOADS: 1;          -- live stores in load traffic, to granule 0 or 2
   LOADS_WITH_STORES: 2;          -- live loads in load traffic
 
@@ -129,6 +130,11 @@ type
     generation: boolean;
   end;
 
+  Subtraction: record
+    valid: boolean;
+    granule: Granule;            -- stored hash of the removed entry
+  end;
+
   FlushRegister: record
     valid: boolean;
     sq_tag: SqTag;
@@ -137,6 +143,8 @@ type
 
   Lsq: record
     counter: array [Partition] of array [Row] of Count;
+    subtract: array [Bank] of Subtraction;       -- removal chosen last cycle, subtracted at this edge
+    quiet: boolean;              -- last cycle had nothing counted, owed, in flight or in store cycle 1
     entry: array [SqEntry] of Entry;
     commit_ptr: SqTag;
     drain_ptr: SqTag;
@@ -318,6 +326,14 @@ begin
 end;
 
 -- LSQ CYCLE
+function release_delay(): Age;
+begin
+  if traffic = STORE_TRAFFIC then
+    return STORE_RELEASE_DELAY;
+  end;
+  return RELEASE_DELAY;
+end;
+
 function address_written(e: SqEntry; var written: array [Bank] of boolean): boolean;
 begin
   return written[bank_of(e)] & lsq.address_stage[bank_of(e)].tag % SQ_DEPTH = e;
@@ -347,14 +363,13 @@ var nx: Lsq;
     removed: array [Bank] of boolean;
     victim: array [Bank] of SqEntry;
     delta: array [Partition] of array [Row] of -4 .. 4;
-    any_counted: boolean;
+    clearing: boolean;
     e: SqEntry;
     t: SqTag;
     positive: boolean;
     started: boolean;
     admitted: boolean;
     free_slots: 0 .. QUEUE_SLOTS;
-    is_head: boolean;
     offered: 0 .. 2;
     found: boolean;
     best: SqEntry;
@@ -410,11 +425,17 @@ begin
     end;
     assert removed[b] | !exists x: SqEntry do bank_of(x) = b & lsq.entry[x].pending end
       "a removal port idles while its bank owes a removal";
+    -- a removal chosen in this cycle is subtracted at the next edge
+    undefine nx.subtract[b];
+    nx.subtract[b].valid := removed[b];
+    if lsq.subtract[b].valid then
+      for k: Partition do
+        delta[k][row_of(lsq.subtract[b].granule, k)] := delta[k][row_of(lsq.subtract[b].granule, k)] - 1;
+      end;
+    end;
     if removed[b] then
       assert lsq.entry[victim[b]].counted "removal of a hash that is not counted";
-      for k: Partition do
-        delta[k][row_of(lsq.entry[victim[b]].granule, k)] := delta[k][row_of(lsq.entry[victim[b]].granule, k)] - 1;
-      end;
+      nx.subtract[b].granule := lsq.entry[victim[b]].granule;
       nx.entry[victim[b]].counted := false;
       nx.entry[victim[b]].pending := false;
       undefine nx.entry[victim[b]].squashed;
@@ -423,8 +444,8 @@ begin
   end;
 
   -- FLUSH, ACTING ONE CYCLE AFTER ITS ARRIVAL
-  -- Only entries holding an address or data carry a current tag. A counted entry that the
-  -- removal port has not just taken becomes a pending squash.
+  -- Only entries holding an address or data carry a current tag. Of those, only a searchable
+  -- entry is counted without a pending removal, so only it becomes a pending squash.
   if lsq.flush.valid then
     for x: SqEntry do
       if lsq.entry[x].valid | lsq.entry[x].data_valid then
@@ -464,11 +485,14 @@ begin
   end;
 
   -- COUNTERS
-  any_counted := exists x: SqEntry do lsq.entry[x].counted end
-                 | lsq.address_stage[0].valid | lsq.address_stage[1].valid;
+  -- The empty clear needs a quiet cycle and no store address in cycle 1 in the cycle after it.
+  nx.quiet := !exists x: SqEntry do lsq.entry[x].counted end
+              & !lsq.subtract[0].valid & !lsq.subtract[1].valid
+              & !lsq.address_stage[0].valid & !lsq.address_stage[1].valid;
+  clearing := lsq.quiet & !lsq.address_stage[0].valid & !lsq.address_stage[1].valid;
   for k: Partition do
     for r: Row do
-      if !any_counted then
+      if clearing then
         nx.counter[k][r] := 0;
       elsif lsq.counter[k][r] != SATURATED then
         assert lsq.counter[k][r] + delta[k][r] >= 0 "counter below zero";
@@ -481,14 +505,14 @@ begin
     end;
   end;
 
-  assert any_counted | forall k: Partition do forall r: Row do nx.counter[k][r] = 0 end end
+  assert !clearing | forall k: Partition do forall r: Row do nx.counter[k][r] = 0 end end
     "counters not cleared with the store queue empty";
 
   -- RELEASE AND DRAIN
   for x: SqEntry do
     switch lsq.entry[x].drain
     case D_TRANSFERRED:
-      if lsq.entry[x].age < RELEASE_DELAY then
+      if lsq.entry[x].age < release_delay() then
         nx.entry[x].age := lsq.entry[x].age + 1;
       end;
     case D_OFFERED:
@@ -501,7 +525,7 @@ begin
   nx.released := 0;
   t := lsq.release_ptr;
   while nx.released < 2 & lsq.entry[t % SQ_DEPTH].drain = D_TRANSFERRED & nx.entry[t % SQ_DEPTH].drain = D_TRANSFERRED
-        & lsq.entry[t % SQ_DEPTH].age = RELEASE_DELAY do
+        & lsq.entry[t % SQ_DEPTH].age = release_delay() do
     e := t % SQ_DEPTH;
     assert lsq.entry[e].valid & lsq.entry[e].data_valid & lsq.entry[e].counted & !lsq.entry[e].pending
       "released entry lost its state";
@@ -517,7 +541,7 @@ begin
   end;
   nx.release_ptr := t;
   assert forall x: SqEntry do
-    (lsq.entry[x].drain = D_TRANSFERRED & lsq.entry[x].age = RELEASE_DELAY) -> nx.entry[x].drain = D_NONE
+    (lsq.entry[x].drain = D_TRANSFERRED & lsq.entry[x].age = release_delay()) -> nx.entry[x].drain = D_NONE
   end "release out of order";
 
   offered := 0;
@@ -611,16 +635,10 @@ begin
             nx.compare.granule := lsq.load_stage[p].granule;
             nx.compare.sq_bound := lsq.load_stage[p].sq_bound;
           else
-            -- head-load rule: an ordinary load leaves one slot free
+            -- a load is admitted only if it leaves one slot free
             free_slots := QUEUE_SLOTS - n;
-            is_head := lsq.load_stage[p].tag = lsq.lq_head;
-            if is_head then
-              admitted := free_slots >= 1;
-              assert admitted | exists j: QueueIndex do j < n & nx.queue[j].dead end
-                "the oldest load is refused while every slot holds a live load";
-            else
-              admitted := free_slots >= 2;
-            end;
+            admitted := free_slots >= 2;
+            assert admitted | lsq.load_stage[p].tag != lsq.lq_head "the oldest load is refused by the search queue";
             if admitted then
               nx.check[p].status := CHK_SEARCH;
               nx.queue[n].tag := lsq.load_stage[p].tag;
@@ -1276,7 +1294,7 @@ ruleset a: boolean; d: boolean; sends: 0 .. 7; fl: 0 .. LQ_DEPTH; al: 0 .. 2 * G
   end;
 end;
 
--- With no stores and the filter disabled every load searches, two pipes at a time
+-- With no stores and the filter disabled every load searches, up to three a cycle
 ruleset sends: 0 .. 7; fl: 0 .. LQ_DEPTH; al: 0 .. 1 do
   rule "clock with search traffic"
     traffic = SEARCH_TRAFFIC
@@ -1312,6 +1330,10 @@ begin
       lsq.counter[k][r] := 0;
     end;
   end;
+  for b: Bank do
+    lsq.subtract[b].valid := false;
+  end;
+  lsq.quiet := true;
   for e: SqEntry do
     lsq.entry[e].valid := false;
     lsq.entry[e].data_valid := false;
@@ -1354,8 +1376,8 @@ begin
 end;
 
 -- Stores alone at full depth check the counters, removal ports and flush walk. Loads with one
--- store at a time check the search, ordering and release windows. Loads alone, two a cycle with
--- the filter disabled, fill the search queue.
+-- store at a time check the search, ordering and release windows. Loads alone, up to three a
+-- cycle with the filter disabled, fill the search queue.
 startstate "reset with store traffic"
 begin
   traffic := STORE_TRAFFIC;
@@ -1376,7 +1398,7 @@ end;
 
 -- PROPERTIES
 function counters_cover(): boolean;
-var n: array [Partition] of array [Row] of 0 .. SQ_DEPTH;
+var n: array [Partition] of array [Row] of 0 .. SQ_DEPTH + 2;
 begin
   for k: Partition do
     for r: Row do
@@ -1390,12 +1412,20 @@ begin
       end;
     end;
   end;
+  for b: Bank do
+    if lsq.subtract[b].valid then
+      for k: Partition do
+        n[k][row_of(lsq.subtract[b].granule, k)] := n[k][row_of(lsq.subtract[b].granule, k)] + 1;
+      end;
+    end;
+  end;
   return forall k: Partition do forall r: Row do
     (lsq.counter[k][r] = 0 -> n[k][r] = 0) & (lsq.counter[k][r] != SATURATED -> lsq.counter[k][r] = n[k][r])
   end end;
 end;
 
--- A saturated counter may stand for more stores than it can count
+-- A saturated counter may stand for more stores than it can count. A removal counts until its
+-- subtraction.
 invariant "a counter is zero only with no counted entry, and below saturation it is exact"
   counters_cover();
 
@@ -1428,7 +1458,7 @@ invariant "an ordering CAM entry belongs to a live load"
   end;
 
 -- A load is never lost between its arrival and its answer, and the queue serves one slot every
--- cycle, so every load is answered within QUEUE_SLOTS + 7 cycles.
+-- cycle, so every load is answered within QUEUE_SLOTS + 6 cycles.
 function holds_load(r: LoadRequest; l: LqEntry): boolean;
 begin
   return r.valid & r.tag = core_load[l].tag & r.generation = core_load[l].generation;
