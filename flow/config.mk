@@ -50,3 +50,22 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSQ_FLOW)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LSQ_FLOW)/scripts/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(LSQ_FLOW)/scripts/check_place.tcl
+# CLOCK TREE
+# The tree is built without timing repair, which waits until the constraints are read again on it.
+export LSQ_FLOW_SDC = $(LSQ_FLOW)/constraints/lsq_flow.sdc
+export PRE_CTS_TCL = $(LSQ_FLOW)/scripts/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LSQ_FLOW)/scripts/cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Clock nets route on M5 to M7, the layers that the tree was sized for.
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(LSQ_FLOW)/scripts/final_pre.tcl
+# The register files ship with no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*

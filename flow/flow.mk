@@ -73,3 +73,59 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.settings 
 	done
 	LSQ_DB=$@ LSQ_PICTURE=$(FLOW_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(FLOW_DIR)/logs/3_picture.log 2>&1
+
+$(eval $(call flow-settings,cts,CLOCK))
+$(eval $(call flow-settings,route,ROUTING))
+$(eval $(call flow-settings,final,FINISH))
+
+.PHONY: cts grt route final
+# A stage that is stopped while it is timed keeps its database.
+.PRECIOUS: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
+
+# Each stage is timed again in both sign-off modes, one corner a session. The flow's metrics are
+# left out from the tree on, because with scan_en gating the clock ahead of a reference pin their
+# input-to-register report may not end.
+FLOW_STAGE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
+
+define flow-timing
+	for corner in slow fast; do \
+	  libraries="$$($(FLOW_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	  for mode in func shift; do \
+	    LSQ_LIBS="$$libraries" LSQ_CORNER=$$corner LSQ_DB=$(1) LSQ_SPEF=$(3) \
+	      LSQ_SDC=flow/constraints/lsq_$$mode.sdc LSQ_REPORT=$(FLOW_DIR)/reports/$(2)_timing_$${mode}_$$corner.rpt \
+	      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	      openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/stage_timing.tcl \
+	      > $(FLOW_DIR)/logs/$(2)_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    grep '^stage_timing:' $(FLOW_DIR)/logs/$(2)_timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+endef
+
+# CLOCK TREE
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.settings \
+    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_timing.tcl
+	$(FLOW_STAGE) do-cts
+	$(call flow-timing,$@,4,)
+
+# ROUTING
+# Global routing stops on any overflow, and detailed routing starts only from a clean result.
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.settings
+	$(FLOW_STAGE) do-5_1_grt
+	$(call flow-timing,$@,5_1,)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
+	$(FLOW_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/final.settings flow/scripts/final_pre.tcl
+	$(FLOW_STAGE) do-finish
+	$(call flow-timing,$@,6,$(FLOW_DIR)/6_final.spef)
+	LSQ_DB=$@ LSQ_PICTURE=$(FLOW_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/picture.tcl > $(FLOW_DIR)/logs/6_picture.log 2>&1
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(FLOW_ORFS) do-gds
