@@ -3,7 +3,8 @@ Runs
 
 Each row is one flow run on the full design. Slack is at the slow corner with placement parasitics and
 ideal clocks, from the ``func`` constraints, and rests on the typical-only macro view, so it is an
-estimate. Hold, overflow and DRC count need a clock tree and routing, which no run has reached yet.
+estimate. For cts5, which has a clock tree, slack is after the tree with propagated clocks. No run has
+reached detailed routing, so no DRC count exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -53,5 +54,17 @@ estimate. Hold, overflow and DRC count need a clock tree and routing, which no r
      - 10,239
      - 184.68 x 138.51
 
-Records: ``place1.rst``, ``place3.rst`` and ``place4.rst``, with layout pictures ``place3_layout.png`` and
+   * - cts5
+     - as place4
+     - global route
+     - +1.0 (func, slow, one corner a session)
+     - 0.0
+     - -485.2 (func, slow)
+     - 0
+     - not routed
+     - 84,261 instances
+     - not recorded
+     - 184.68 x 138.51
+
+Records: ``place1.rst``, ``place3.rst``, ``place4.rst`` and ``cts5.rst``, with layout pictures ``place3_layout.png`` and
 ``place4_layout.png``.
