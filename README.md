@@ -11,8 +11,8 @@ the store queue. Store addresses and data sit in eight 64x64 two-port register-f
 **Status: not signed off.** The RTL, its testbench and reference model, the Murphi models
 (`make model`, `doc/models.rst`), the constraints by mode and the flow through detailed placement are in
 place and run, and so are the project's four-state reset check (`make xcheck`) and scan shift simulation
-(`make scan-shift`, on the placed netlist). No routed database, GDS or whole `signoff run` has been made
-yet, so every layout, power and IR target below is still open, and RTL freeze is not declared. The
+(`make scan-shift`, on the placed netlist). A clock tree and global route exist (run cts5); no detailed route, GDS or whole `signoff run` has
+been made yet, so every layout, power and IR target below is still open, and RTL freeze is not declared. The
 specification and the interface specification are in `doc/`, with the design review in
 `doc/design_review.rst`.
 
@@ -35,8 +35,8 @@ typical-only macro view, so it is an estimate.
 | known outputs after reset | no control output unknown | all 12 control outputs known in every cycle of the idle window | `make xcheck` |
 | pin sides, layers, macro orientation | as the floorplan | all 996 pins on their edges, signals M2 to M7, macros MY | place4 (`scripts/check_floorplan.tcl`) |
 | constraints | locked budgets, uncertainty, derates | `sdc`, `constrained`, `exceptions` pass | `signoff run --early` on place3 |
-| skew, insertion delay | 80 ps, 350 ps (420 ps through the divider) | not measured: no clock tree yet | none |
-| hold | clean at FF | not measured: no clock tree yet | none |
+| skew, insertion delay | 80 ps, 350 ps (420 ps through the divider) | 66 ps among `clk` registers; insertion 365 ps (`clk`) and 847 ps (`axi_clk`) at SS, from the flow's timing, not the project's script | cts5 |
+| hold | clean at both corners | func -485.2 ps (slow), -287.0 ps (fast), from `clk` into `axi_clk` registers | cts5 |
 | static IR drop | 2.4% per rail at the workload's power | not measured | none |
 | sign-off | SIGNOFF PASS | not run in full | none |
 
