@@ -57,8 +57,8 @@ reached detailed routing, so no DRC count exists yet.
    * - cts5
      - as place4
      - global route
-     - +1.0 (func, slow, one corner a session)
-     - 0.0
+     - -13.7 (func, slow, one corner a session)
+     - not recorded
      - -485.2 (func, slow)
      - 0
      - not routed

@@ -36,7 +36,7 @@ typical-only macro view, so it is an estimate.
 | pin sides, layers, macro orientation | as the floorplan | all 996 pins on their edges, signals M2 to M7, macros MY | place4 (`scripts/check_floorplan.tcl`) |
 | constraints | locked budgets, uncertainty, derates | `sdc`, `constrained`, `exceptions` pass | `signoff run --early` on place3 |
 | skew, insertion delay | 80 ps, 350 ps (420 ps through the divider) | 66 ps among `clk` registers; insertion 365 ps (`clk`) and 847 ps (`axi_clk`) at SS, from the flow's timing, not the project's script | cts5 |
-| hold | clean at both corners | func -485.2 ps (slow), -287.0 ps (fast), from `clk` into `axi_clk` registers | cts5 |
+| hold | clean at both corners | func -485.2 ps (slow), -287.0 ps (fast), from `clk` into `axi_clk` registers; setup -13.7 ps after global route | cts5 |
 | static IR drop | 2.4% per rail at the workload's power | not measured | none |
 | sign-off | SIGNOFF PASS | not run in full | none |
 
