@@ -2,8 +2,9 @@
 
 Each case below comes from a counterexample of the protocol models: either a fault in the rules
 as first written, or a deliberately broken rule whose trace marks the boundary that the RTL must
-hold. The traffic is given at the full sizes (96 store entries, 96 load entries, 8 search-queue
-slots, release 12 cycles after the drain transfer).
+hold. The traffic is given at the full sizes (64 store entries, 96 load entries, 8 search-queue
+slots, release 12 cycles after the drain transfer, a removal subtracted at the edge after the
+one that chooses it).
 
 Conventions:
 
@@ -26,7 +27,7 @@ compare calls the oldest store younger than the load.
 
 | cycle | traffic |
 | --- | --- |
-| before c0 | the core has allocated stores `0x00` to `0x5F` and none is released |
+| before c0 | the core has allocated stores `0x00` to `0x3F` and none is released |
 | c0 | store `0x00` to `A` with `sta_lq_idx = 0x00`, `std` for `0x00` with data `D0` |
 | c1 | `cmt_st_count = 0` (store `0x00` stays uncommitted) |
 | c2 | load `0x00` to `A`, `ld_sq_idx = 0x80` |
@@ -101,8 +102,9 @@ Expected for the load of `d + k`, with its result in `d + k + 7`:
 | --- | --- | --- |
 | 0 to 9 | SEARCH | FORWARD, data `D` |
 | 10 | SEARCH | REPLAY (data-valid already cleared when sampled) |
-| 11, 12 | SEARCH | NONE (the entry is released and its hash still counted) |
-| 13 | CLEAR | none |
+| 11 to 13 | SEARCH | NONE (the entry is released and its hash is still subtracted later) |
+| 14 | SEARCH with NONE, or CLEAR | either is correct while the removal is in flight |
+| 15 and later | CLEAR | none |
 
 `cmt_release = 1` in `d + 13`. Loads with k of 0 or 1 must never get NONE or CLEAR.
 
@@ -185,7 +187,8 @@ From the pipeline model where a saturated counter took removals.
 | c10 on | stores `0x00` to `0x0E` committed, one a cycle |
 
 Expected: no load gets CLEAR while any of stores `0x00` to `0x0E` is allocated and not released.
-Two cycles after the last `cmt_release`, a load to `A` gets CLEAR. Repeat with 15 and 17 stores.
+A load to `A` sent four cycles or more after the last `cmt_release` gets CLEAR (the empty clear
+follows one quiet cycle after the last subtraction). Repeat with 15 and 17 stores.
 
 ## 12. Reuse of an entry that still owes its removal
 
@@ -212,7 +215,7 @@ Expected: CLEAR in `d + 18`.
 ## 14. Counters clear when the queue is empty
 
 From the pipeline model without the clear. Stores `0x00` to `0x0F` to `A` saturate its counters,
-then all commit, drain and are released. Two cycles after the last `cmt_release`, a load to `A`
+then all commit, drain and are released. Four cycles after the last `cmt_release`, a load to `A`
 and a load to `C`.
 
 Expected: both get CLEAR.
