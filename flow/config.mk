@@ -33,6 +33,9 @@ export ADDER_MAP_FILE :=
 # flop, and clock tree, repair and hold buffers add 8 to 24% after that, of which we take the middle.
 export LSQ_UTILISATION = 0.54
 export LSQ_ROUTED_GROWTH = 1.16
+# The outline derived from the routed area of run route6 (specification, Floorplan): 168 steps,
+# a core of 181.44 x 136.08 um at 54.1%.
+export LSQ_CORE_STEPS = 168
 export LSQ_GROWTH_RANGE = 1.08 1.24
 export PRE_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/scan_replace.tcl
@@ -47,6 +50,9 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Routed wires raised slew above the placement estimate by up to a quarter on long nets (run route6:
+# 0.403 ns on scan_en against the 0.32 ns limit), so slew is repaired with a 25% margin.
+export SLEW_MARGIN = 25
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LSQ_FLOW)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LSQ_FLOW)/scripts/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(LSQ_FLOW)/scripts/check_place.tcl
@@ -56,9 +62,15 @@ export LSQ_FLOW_SDC = $(LSQ_FLOW)/constraints/lsq_flow.sdc
 export PRE_CTS_TCL = $(LSQ_FLOW)/scripts/cts_pre.tcl
 # The tree takes SLVT buffers, which cut the insertion delay by about 40 ps at SS.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Leaf nets behind the load ports' gates averaged 75 um of wire a sink in run route6 and broke the
+# 60 ps clock slew limit at TT; sink clusters are kept within 30 um.
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LSQ_FLOW)/scripts/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+# Detailed routing cost the worst setup path about 20 ps after global route (run route6: -2.6 ps at
+# global route, -21.1 ps routed), so setup is repaired with that margin.
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 # Clock nets route on M5 to M7, the layers that the tree was sized for.

@@ -106,9 +106,28 @@ define flow-timing
 endef
 
 # CLOCK TREE
+# After the tree step, hold is repaired again one corner and one set of constraints a session
+# (flow/scripts/cts_hold.tcl): the flow's constraints at the slow and the fast corner, then the
+# shift mode's, which time the core's ports against clk.
+define cts-hold
+	LSQ_LIBS="$$($(FLOW_ORFS) print-$(2)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" LSQ_CORNER=$(1) \
+	  LSQ_IN=$(3) LSQ_OUT=$(4) LSQ_SDC=flow/constraints/lsq_$(5).sdc LSQ_DONT_USE='$(FLOW_DONT_USE)' \
+	  LSQ_HOLD_MARGIN="$$($(FLOW_ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/cts_hold.tcl \
+	  > $(FLOW_DIR)/logs/4_2_hold_$(5)_$(1).log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/4_2_hold_$(5)_$(1).log; exit 1; }
+	grep '^cts_hold:' $(FLOW_DIR)/logs/4_2_hold_$(5)_$(1).log
+endef
+
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.settings \
-    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_timing.tcl
+    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_hold.tcl flow/scripts/stage_timing.tcl
 	$(FLOW_STAGE) do-cts
+	$(call cts-hold,slow,SLOW,$(FLOW_DIR)/4_1_cts.odb,$(FLOW_DIR)/4_2_hold_1.odb,flow)
+	$(call cts-hold,fast,FAST,$(FLOW_DIR)/4_2_hold_1.odb,$(FLOW_DIR)/4_2_hold_2.odb,flow)
+	$(call cts-hold,slow,SLOW,$(FLOW_DIR)/4_2_hold_2.odb,$(FLOW_DIR)/4_2_hold_3.odb,shift)
+	$(call cts-hold,fast,FAST,$(FLOW_DIR)/4_2_hold_3.odb,$(FLOW_DIR)/4_2_hold_4.odb,shift)
+	cp $(FLOW_DIR)/4_2_hold_4.odb $@
 	$(call flow-timing,$@,4,)
 
 # ROUTING

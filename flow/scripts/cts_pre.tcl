@@ -54,3 +54,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: [llength $::held_gates] clock gates held out of the tree"
+
+# GATES IN THE TREE
+# The RTL's gate, ICGx1 in RVT, took 109 ps at SS from a slow clock edge in run route6 and put the
+# MBIST engine's port registers 68 ps behind the registers' mean. The gates that stay in the tree take
+# the x2 cell with the clock buffers' threshold voltage, one site wider; placement is legalised after
+# the tree is built.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match *u_icg [$inst getName]] && [$inst getName] ni $::held_gates} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "cts_pre: $swapped clock gates in the tree set to ICGx2_ASAP7_75t_SL"

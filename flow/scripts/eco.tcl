@@ -20,6 +20,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+# The port budgets are measured on the tree when the constraints are read, and set_load is only timed
+# right once the wires are annotated again after it.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts [format "eco: %s corner before repair, worst setup %.1f ps, worst hold %.1f ps" $::env(ECO_CORNER) \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -35,6 +35,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
   set core_area [expr {($routed_area + $macro_area + $taps * $tap_area) / $::env(LSQ_UTILISATION)}]
 }
+set estimated_steps $steps
+
+# From RTL freeze the outline is the one derived from the routed area of the first full pass
+# (specification, Floorplan), given as a number of steps. The estimate above is still printed.
+if {[info exists ::env(LSQ_CORE_STEPS)] && $::env(LSQ_CORE_STEPS) ne ""} {
+  set steps $::env(LSQ_CORE_STEPS)
+  set core_width [expr {1.08 * $steps}]
+  set core_height [expr {0.81 * $steps}]
+}
 
 # OUTLINE
 # The margin keeps the die at 4:3 as well: 40 sites on the sides and 6 rows above and below.
@@ -49,5 +58,7 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 
 puts [format "outline: cells %.1f um2, scan %.1f um2, macros %.1f um2, taps about %.1f um2" \
   $cell_area $scan_area $macro_area [expr {$taps * $tap_area}]]
-puts [format "outline: routed estimate %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $routed_area $core_width $core_height $die_width $die_height]
+puts [format "outline: routed estimate %.1f um2, %d steps from synthesis, %d steps used" \
+  $routed_area $estimated_steps $steps]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" \
+  $core_width $core_height $die_width $die_height]

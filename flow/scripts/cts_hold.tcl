@@ -1,0 +1,55 @@
+# HOLD REPAIR ONE CORNER A SESSION
+# The tree step repairs with both corners loaded, and there hold between clk and axi_clk is left out,
+# because the divided clock would get the slow corner's latency up to its divider at the fast corner
+# too. Here only one corner's Liberty is loaded, so every hold check, those between the two clocks
+# included, is timed as sign-off times it, and repaired with the flow's hold margin.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach library $::env(LSQ_LIBS) {
+  read_liberty $library
+}
+read_db $::env(LSQ_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers {M5 M6 M7}
+set block [ord::get_db_block]
+
+# MODE
+# The port budgets are measured on the tree when the constraints are read.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(LSQ_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tag "[file tail $::env(LSQ_SDC)] $::env(LSQ_CORNER)"
+puts [format "cts_hold: %s before, worst setup %.1f ps, worst hold %.1f ps, total hold %.1f ps" $tag \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+# REPAIR
+# Cells that exist now are locked, so that legalisation moves only the new and resized ones.
+set_dont_use $::env(LSQ_DONT_USE)
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $::env(LSQ_HOLD_MARGIN) -verbose
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+estimate_parasitics -placement
+puts [format "cts_hold: %s after, %d new or resized cells, worst setup %.1f ps, worst hold %.1f ps, total hold %.1f ps" \
+  $tag $changed [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+write_db $::env(LSQ_OUT)
