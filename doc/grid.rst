@@ -2,8 +2,8 @@ Power grid note
 ===============
 
 The grid of Harpenden-LSQ carries VDD and VSS from bump pads above the block down to the cell rails and
-the eight register files. It is built by ``flow/scripts/grid.tcl`` at the floorplan and is the same in every
-run since place3. Signals route on M2 to M7, and M8 and M9 carry only power.
+the eight register files. It is built by ``flow/scripts/grid.tcl`` at the floorplan. M1 to M7 are the same in
+every run since place3; the M8 and M9 straps were made wider and denser for run route7. Signals route on M2 to M7, and M8 and M9 carry only power.
 
 Straps
 ------
@@ -34,9 +34,10 @@ Straps
      - 10.8
      - Vertical straps.
    * - M8, M9
-     - 1.6
-     - 10.0
-     - Wide straps that spread the bump current, VDD and VSS 5 um apart.
+     - 1.8
+     - 6.0
+     - Wide straps that spread the bump current, VDD and VSS 3 um apart (1.2 um gaps). The deck allows
+       2 um at most and wants 1 um beside wide edges. Until run route6 they were 1.6 um every 10 um.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um,
 because the default via arrays break the cut spacing rules there.
@@ -56,30 +57,31 @@ neighbouring tracks, over the tracks of the core.
      - Tracks touched by straps
      - Share of track length blocked
    * - M5
-     - 3,848
-     - 481
-     - 9.40%
+     - 3,780
+     - 472
+     - 9.36%
    * - M6
-     - 2,164
-     - 345
-     - 15.87%
+     - 2,126
+     - 344
+     - 15.92%
    * - M7
-     - 2,886
+     - 2,835
      - 225
-     - 7.68%
+     - 7.90%
 
-The figures are from run route6 and are the same on every database since place3, since the grid does not
-change after the floorplan.
+The figures are from the placed database of run route7, on the derived outline; the grid does not change
+after the floorplan. On the larger core of run route6 they were 9.40%, 15.87% and 7.68%.
 
 Bumps
 -----
 
 The bumps are 16 um pads on a 50 um lattice centred on the die, VDD and VSS in a checkerboard, 4 columns by 3
-rows on the 189 x 141.75 um die. Each pad feeds the M9 straps of its own net that pass under it, at both pad
-edges and the centre line. ``scripts/bumps.tcl`` writes these points into ``signoff/lsq_bumps.toml``, which
-the sign-off configuration includes as its power sources, and ``make check-bumps`` checks the pattern. A VDD
-pad covers one VDD strap and a VSS pad two VSS straps, because the lattice starts 19.5 um from the die's
-west edge while the VDD straps repeat every 10 um from 2 um.
+rows on the 185.76 x 139.32 um die, from 17.88 um and 19.66 um at the south-west. Each pad feeds the M9
+straps of its own net that pass under it, at both pad edges and the centre line. ``scripts/bumps.tcl``
+writes these points into ``signoff/lsq_bumps.toml``, which the sign-off configuration includes as its power
+sources, and ``make check-bumps`` checks the pattern. With straps every 6 um, each pad lies over three
+straps of its net (nine points a pad). In run route6, with straps every 10 um, a VDD pad covered one VDD
+strap and a VSS pad two.
 
 Static drop
 -----------

@@ -511,6 +511,18 @@ is hung on the net of the ungated tree, within 40 um, whose arrival brings its o
 registers' mean arrival. The delay behind each gate is measured once with the gate on the root net and
 again after it is hung, and the choice is made a second time on the measured figure.
 
+The other clock gates stay in the tree and take the ``ICGx2`` cell in SLVT, the clock buffers' threshold
+voltage, before the tree is built. In run route6 the RTL's ``ICGx1`` in RVT took 109 ps at SS behind a
+delay buffer with 18 loads, which put the MBIST engine's port registers 68 ps behind the registers' mean,
+and its 73 ps enable setup time set the worst setup path. Sink clusters are kept within 30 um, since
+leaf nets of 75 um of wire a sink behind the load ports' gates broke the 60 ps clock slew limit.
+
+Hold is repaired twice. The tree step repairs with both corners loaded and leaves hold between ``clk``
+and ``axi_clk`` out, because there the divided clock takes the slow corner's latency up to its divider at
+the fast corner too. Four sessions then repair hold with one corner each, as sign-off times it: the
+flow's constraints at SS and at FF, then the shift mode's at SS and at FF, since shift times the core's
+ports against ``clk`` (``flow/scripts/cts_hold.tcl``).
+
 Power grid
 ~~~~~~~~~~
 
