@@ -12,8 +12,14 @@ set block [ord::get_db_block]
 
 # EXTRACTION
 # The routed wires are extracted in the session with the platform's rules.
+# The extraction reaches timing only through a SPEF that is written and read back, as in the flow's
+# final report; without that the session timed the routed database with no wire load (route6: setup
+# +115.9 ps at SS where sign-off read -21.1 ps).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(ECO_REPORTS)/eco_$::env(ECO_CORNER)_[file rootname [file tail $::env(ECO_SDC)]].spef
+write_spef $spef
+read_spef $spef
 
 # MODE
 # The flow's constraints leave scan_en free, so shift and capture paths are both repaired.
@@ -22,7 +28,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 # The port budgets are measured on the tree when the constraints are read, and set_load is only timed
 # right once the wires are annotated again after it.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $spef
 puts [format "eco: %s corner before repair, worst setup %.1f ps, worst hold %.1f ps" $::env(ECO_CORNER) \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
