@@ -423,12 +423,13 @@ the growth, so its first outline may differ from this estimate. The outline is f
 routed area of the first full pass, because an outline sized from synthesis area would end near 59 to 62%
 once routing grows the cells.
 
-The first full pass (run route6) routed 11,357 um2 of cells on the present core of 184.68 x 138.51 um, which
+The first full pass (run route6) routed 11,357 um2 of cells on its core of 184.68 x 138.51 um, which
 with 122.5 um2 of taps and 1,872.6 um2 of macros is 13,352 um2 and 52.2% of the core's 25,580 um2. At 54%
 the same content needs a core of 24,726 um2, and the 4:3 rectangle on the row and site grid nearest it is
 181.44 x 136.08 um (504 rows), at 54.1%. With the same 2.16 um and 1.62 um margins the die becomes 185.76 x
-139.32 um. This is the outline of the design from here on. The flow has not yet been rebuilt on it, so the
-run records up to route6 still show the larger core.
+139.32 um. This is the outline of the design from here on: the floorplan step takes it as 168 steps
+(``LSQ_CORE_STEPS`` in the flow settings) and still prints its own estimate from synthesis beside it, and
+run route7 was built on it. The run records up to route6 show the larger core.
 
 Placement
 ~~~~~~~~~
@@ -528,7 +529,7 @@ Power grid
 
 Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 followpin rails, M5, M6
 and M7 straps, and wide M8 and M9 straps, fed from bumps on a 50 um pitch in a VDD and VSS checkerboard. The
-bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 189 x 141.75 um die
+bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 185.76 x 139.32 um die
 and puts a pad of each rail over the macro array and over the CAMs. Each pad feeds the M9 straps of its net
 that pass under it. The peak current lands under the CAMs and macros, where routing is densest, so the
 strap widths there are chosen from the drop map and the track budget together.

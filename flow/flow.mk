@@ -188,3 +188,35 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_1_fill.odb $(FLOW_DIR)/final.settings flow/
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 	$(FLOW_ORFS) RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports do-gds
+
+# THRESHOLD-VOLTAGE ECO
+# The last setup misses on the routed database are mended by giving cells on the failing paths the
+# SLVT twin of their own size (flow/scripts/eco_swap.tcl), which changes no wire. The flow's own final
+# steps then extract, report and stream the result in a folder of its own, and every later step
+# (sign-off, checks, views) reads that database.
+SWAP_DIR := $(FLOW_DIR)/swap
+SWAP_SETUP_MARGIN := 10
+
+.PHONY: swap
+.PRECIOUS: $(SWAP_DIR)/6_final.odb
+swap: $(SWAP_DIR)/6_final.gds
+
+$(SWAP_DIR)/6_1_fill.odb: $(FLOW_DIR)/6_final.odb flow/scripts/eco_swap.tcl
+	mkdir -p $(SWAP_DIR)/logs $(SWAP_DIR)/reports
+	ECO_LIBS="$$($(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" ECO_CORNER=slow \
+	  ECO_IN=$< ECO_OUT=$@ ECO_SPEF=$(FLOW_DIR)/6_final.spef ECO_SDC=flow/constraints/lsq_flow.sdc \
+	  ECO_SETUP_MARGIN=$(SWAP_SETUP_MARGIN) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/eco_swap.tcl > $(SWAP_DIR)/logs/eco_swap.log 2>&1 \
+	  || { tail -n 20 $(SWAP_DIR)/logs/eco_swap.log; exit 1; }
+	grep '^eco_swap:' $(SWAP_DIR)/logs/eco_swap.log | grep -v ' swapped '
+	cp $(FLOW_DIR)/6_1_fill.sdc $(SWAP_DIR)/6_1_fill.sdc
+	cp $(FLOW_DIR)/6_final.sdc $(SWAP_DIR)/6_final.sdc
+
+$(SWAP_DIR)/6_final.odb: $(SWAP_DIR)/6_1_fill.odb $(FLOW_DIR)/final.settings flow/scripts/final_pre.tcl
+	$(FLOW_STAGE) RESULTS_DIR=$(SWAP_DIR) LOG_DIR=$(SWAP_DIR)/logs REPORTS_DIR=$(SWAP_DIR)/reports do-6_report
+	$(call flow-timing,$@,6_swap,$(SWAP_DIR)/6_final.spef)
+	LSQ_DB=$@ LSQ_PICTURE=$(SWAP_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/picture.tcl > $(SWAP_DIR)/logs/6_picture.log 2>&1
+
+$(SWAP_DIR)/6_final.gds: $(SWAP_DIR)/6_final.odb
+	$(FLOW_ORFS) RESULTS_DIR=$(SWAP_DIR) LOG_DIR=$(SWAP_DIR)/logs REPORTS_DIR=$(SWAP_DIR)/reports do-gds

@@ -34,8 +34,9 @@ make mbist-netlist MBIST_DB=build/flow/3_place.odb
 `$FLOW_HOME/platforms/asap7/verilog/stdcell/`, and the macros with `sim/fakeregfile_64x64.sv`
 (`MBIST_MACRO_MODEL`). The kit has models for its RVT cells only, so `tests/cells.sh` makes run-time
 copies for the LVT and SLVT names under `build/checks/mbist/cells/`, the same copies that the scan shift
-simulation uses. The netlist's clock gates are `ICGx1_ASAP7_75t_R`, which the kit's sequential models
-define, so `sim/ICGx1_ASAP7_75t_R.sv` is not compiled with them.
+simulation uses. The netlist's clock gates are the kit's `ICGx2` and `ICGx4` in SLVT (the flow sets them at
+the clock tree), which the kit's sequential models and their copies define, so `sim/ICGx1_ASAP7_75t_R.sv`
+is not compiled with them.
 
 The cells have no delays, so a flop clocked through a buffer can take its neighbour's new value at the same
 edge. In a small trial with one flop behind a single clock buffer, the kit's models did so. The copies
