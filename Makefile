@@ -39,14 +39,15 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks on the same database.
 # Every part runs even after one fails, and the target fails if any did.
-signoff: $(FLOW_DIR)/6_final.gds
+# The final database is the one after the threshold-voltage ECO (make swap).
+signoff: $(SWAP_DIR)/6_final.gds
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_DIR)/6_final.odb \
-	  CHECK_SPEF_SLOW=$(FLOW_DIR)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(SWAP_DIR)/6_final.odb \
+	  CHECK_SPEF_SLOW=$(SWAP_DIR)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory mbist-netlist MBIST_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(SWAP_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory mbist-netlist MBIST_DB=$(SWAP_DIR)/6_final.odb || status=1; \
 	exit $$status
 
 clean:

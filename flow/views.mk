@@ -1,4 +1,4 @@
-VIEWS_DB ?= $(FLOW_DIR)/6_final.odb
+VIEWS_DB ?= $(SWAP_DIR)/6_final.odb
 VIEWS_DIR ?= build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS := 4

@@ -1,4 +1,4 @@
-CHECK_DB ?= build/flow/6_final.odb
+CHECK_DB ?= build/flow/swap/6_final.odb
 CHECK_BUMPS ?= signoff/lsq_bumps.toml
 CHECK_SDC ?= flow/constraints/lsq_func.sdc
 CHECK_SPEF_SLOW ?=

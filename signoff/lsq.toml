@@ -2,10 +2,11 @@ include = ["signoff/lsq.limits.toml", "signoff/lsq_bumps.toml"]
 design = "design.json"
 patience = 3
 
-# The database under judgement; an earlier stage can be named with -D stage=5_1_grt for the checks of
-# the netlist alone.
+# The database under judgement, the one after the threshold-voltage ECO (make swap). The flow's own
+# final database is named with -D stage=6_final, and an earlier stage with -D stage=5_1_grt for the
+# checks of the netlist alone.
 [vars]
-stage = "6_final"
+stage = "swap/6_final"
 
 [files]
 synth = "build/flow/1_2_yosys.v"

@@ -13,7 +13,7 @@ scan-shift:
 
 # MEMORY TEST ON THE NETLIST
 # March C- is run through the TAP on the netlist of the final database, with the kit's cell models.
-MBIST_DB ?= $(FLOW_DIR)/6_final.odb
+MBIST_DB ?= $(SWAP_DIR)/6_final.odb
 
 .PHONY: mbist-netlist
 mbist-netlist:
