@@ -108,10 +108,12 @@ endef
 # CLOCK TREE
 # After the tree step, hold is repaired again one corner and one set of constraints a session
 # (flow/scripts/cts_hold.tcl): the flow's constraints at the slow and the fast corner, then the
-# shift mode's, which time the core's ports against clk.
+# shift mode's, which time the core's ports against clk, with scan_en left free so that the clock
+# reaches the registers behind clock gates.
 define cts-hold
 	LSQ_LIBS="$$($(FLOW_ORFS) print-$(2)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" LSQ_CORNER=$(1) \
 	  LSQ_IN=$(3) LSQ_OUT=$(4) LSQ_SDC=flow/constraints/lsq_$(5).sdc LSQ_DONT_USE='$(FLOW_DONT_USE)' \
+	  LSQ_FREE_SCAN_EN=$(if $(filter shift,$(5)),1,0) \
 	  LSQ_HOLD_MARGIN="$$($(FLOW_ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/cts_hold.tcl \

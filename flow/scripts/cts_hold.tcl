@@ -14,8 +14,29 @@ set block [ord::get_db_block]
 
 # MODE
 # The port budgets are measured on the tree when the constraints are read.
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with the shift
+# mode's scan_en at 1 it would time only the 904 registers of ungated branches (route7: shift hold
+# +38.8 ps in the flow, -19.9 ps at sign-off, which times all of them). When LSQ_FREE_SCAN_EN is 1,
+# scan_en is therefore left free here: the shift mode's port budgets and clocks then reach every
+# register, and capture paths are timed beside the shift paths, which only adds hold checks.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+if {[info exists ::env(LSQ_FREE_SCAN_EN)] && $::env(LSQ_FREE_SCAN_EN)} {
+  rename set_case_analysis lsq_set_case_analysis
+  proc set_case_analysis {value objects} {
+    set kept {}
+    foreach object $objects {
+      if {[get_full_name $object] eq "scan_en"} {
+        puts "cts_hold: scan_en left free"
+      } else {
+        lappend kept $object
+      }
+    }
+    if {[llength $kept]} {
+      lsq_set_case_analysis $value $kept
+    }
+  }
+}
 read_sdc $::env(LSQ_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
