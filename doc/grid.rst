@@ -87,17 +87,14 @@ Static drop
 -----------
 
 ``signoff`` computes the static drop of each rail at the power of the ``workload`` run, with each rail fed
-at the points of its pads. On run route6 VDD drops by 3.25% (22.8 mV) and VSS by 2.37% (16.6 mV), against a
-limit of 2.4% per rail, so VDD misses. The worst VDD drop lies in the north-east corner beside the forwarding
-macros, where the peak current of the CAMs, the search and the macros meets the farthest point from a VDD
-pad: the nearest VDD pads are 57 um and 67 um away, while a VSS pad sits in that corner.
+at the points of its pads, against a limit of 2.4% per rail. On run route7, with the denser M8 and M9
+straps, VDD drops by 1.33% (9.3 mV) and VSS by 1.82% (12.8 mV), both within the limit. The worst VDD drop
+lies at the macro array in the north-east, where the CAMs, the search and the macros draw their peak
+current. On run route6, with 1.6 um straps every 10 um and one VDD strap under each VDD pad, VDD dropped by
+3.25% (22.8 mV) and VSS by 2.37%.
 
-.. figure:: ../runs/route6_ir_vdd.png
+.. figure:: ../runs/route7_ir_vdd.png
 
-   Static VDD drop of run route6 at each cell's supply pin, from blue (none) through yellow to red (22.8 mV).
+   Static VDD drop of run route7 at each cell's supply pin, from blue (none) through yellow to red (9.3 mV).
    The macros, which have no pins inside them, are black. Drawn by ``scripts/ir_map.py`` from the sign-off
    run's ``ir/VDD.voltage.csv``.
-
-Two remedies are open and neither has been tried. The bump array can be moved so that each VDD pad also
-covers two M9 straps of its net, or the checkerboard's phase can be turned so that a VDD pad lands on the
-macro corner. The M8 and M9 straps can also be widened there, at no cost in signal tracks.

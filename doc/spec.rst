@@ -732,14 +732,14 @@ each of VDD and VSS.
      - 16 mW
      - Requirements
    * - Cells, clock tree and leakage in the peak workload
-     - to be measured
-     - ``signoff`` power on the first routed database, ``workload`` run
+     - 30.0 mW (47.2 mW in all, of which 17.2 mW the macros at their Liberty energy)
+     - ``signoff`` power on run route7, ``workload`` run
    * - Static drop per rail at the workload's power
-     - at most 2.4% (16.8 mV), to be measured
-     - ``signoff`` ir on the first routed database
+     - at most 2.4% (16.8 mV); VDD 1.33% (9.3 mV), VSS 1.82% (12.8 mV)
+     - ``signoff`` ir on run route7
    * - Strap widths and pitches per layer, share of M5 to M7 tracks, peak drop map
-     - to be measured
-     - The grid note, from the same run
+     - in the grid note
+     - The grid note, from run route7
 
 The peak workload is the store-heavy aliasing stream that fires the search port, both CAMs and every macro
 each cycle, so its activity gives the power on which the drop is judged.

@@ -4,7 +4,7 @@ Runs
 Each row is one flow run on the full design. Slack is at the slow corner with placement parasitics and
 ideal clocks, from the ``func`` constraints, and rests on the typical-only macro view, so it is an
 estimate. For cts5, which has a clock tree, slack is after the tree with propagated clocks. For route6,
-the first run to GDS, slack is sign-off's on the extracted layout.
+the first run to GDS, and route7, slack is sign-off's on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -78,5 +78,17 @@ the first run to GDS, slack is sign-off's on the extracted layout.
      - 11,357
      - 184.68 x 138.51
 
-Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst`` and ``route6.rst``, with layout pictures
-``place3_layout.png``, ``place4_layout.png`` and ``route6_layout.png``.
+   * - route7
+     - as route6 (RTL frozen)
+     - GDS, threshold-voltage ECO, a full sign-off run before the ECO
+     - -2.1 (func, SS, sign-off, before the ECO); +14.3 after it (flow stage timing)
+     - -2.1 (sign-off, before the ECO)
+     - +0.4 (func, FF); -26.1 (shift, FF)
+     - 0
+     - 0 (router and deck)
+     - 79,843 cells
+     - 11,318
+     - 181.44 x 136.08
+
+Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst`` and ``route7.rst``, with
+layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png`` and ``route7_layout.png``.
