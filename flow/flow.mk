@@ -33,38 +33,56 @@ $(eval $(call flow-settings,synth,DESIGN LIBRARIES SYNTHESIS))
 $(eval $(call flow-settings,floorplan,FLOORPLAN))
 $(eval $(call flow-settings,place,PLACEMENT))
 
+# A stage's own scripts and sources count by content, so that a checkout laid anew reruns only the
+# stages whose inputs changed. The stamp is rewritten only when a checksum differs.
+define flow-inputs
+$(FLOW_DIR)/$(1).inputs: $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $$^ > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+$(eval $(call flow-inputs,macro,flow/scripts/macro_liberty.tcl))
+$(eval $(call flow-inputs,synth,$(or $(FLOW_VERILOG),$(FLOW_SOURCES))))
+$(eval $(call flow-inputs,constraints,$(wildcard flow/constraints/*.sdc)))
+$(eval $(call flow-inputs,floorplan,flow/scripts/outline.tcl flow/scripts/scan_replace.tcl \
+  flow/scripts/macros.tcl flow/scripts/grid.tcl flow/scripts/check_grid.tcl))
+$(eval $(call flow-inputs,place,flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/check_place.tcl \
+  flow/scripts/mode_timing.tcl flow/scripts/picture.tcl))
+$(eval $(call flow-inputs,cts,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_hold.tcl \
+  flow/scripts/stage_timing.tcl))
+$(eval $(call flow-inputs,grt,flow/scripts/grt_pre.tcl))
+$(eval $(call flow-inputs,final,flow/scripts/final_pre.tcl flow/scripts/picture.tcl))
+$(eval $(call flow-inputs,swap,flow/scripts/eco_hold_swap.tcl flow/scripts/eco_swap.tcl))
+
 .PHONY: synth floorplan place
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 
 # MACRO VIEW
-$(FLOW_MACRO_LIB): flow/scripts/macro_liberty.tcl
-	tclsh $< $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
+$(FLOW_MACRO_LIB): $(FLOW_DIR)/macro.inputs
+	tclsh flow/scripts/macro_liberty.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
 
 # SYNTHESIS
 # A change of constraints alone reloads the netlist with them and keeps the mapping.
-$(FLOW_DIR)/1_2_yosys.v: $(or $(FLOW_VERILOG),$(FLOW_SOURCES)) $(FLOW_DIR)/synth.settings \
-    $(FLOW_MACRO_LIB)
+$(FLOW_DIR)/1_2_yosys.v: $(FLOW_DIR)/synth.inputs $(FLOW_DIR)/synth.settings $(FLOW_MACRO_LIB)
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) $@
 
-$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_2_yosys.v $(wildcard flow/constraints/*.sdc)
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_2_yosys.v $(FLOW_DIR)/constraints.inputs
 	cp $(or $(FLOW_SDC),flow/constraints/lsq_flow.sdc) $(FLOW_DIR)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth
 
 # FLOORPLAN
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/floorplan.settings \
-    flow/scripts/outline.tcl flow/scripts/scan_replace.tcl flow/scripts/macros.tcl \
-    flow/scripts/grid.tcl flow/scripts/check_grid.tcl
+    $(FLOW_DIR)/floorplan.inputs
 	$(FLOW_ORFS) do-floorplan
 
 # PLACEMENT
 # The placed design is timed again in each sign-off mode at the slow corner, next to the flow's
 # own constraints, which leave scan_en free.
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.settings \
-    flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/check_place.tcl \
-    flow/scripts/mode_timing.tcl flow/scripts/picture.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.settings $(FLOW_DIR)/place.inputs
 	$(FLOW_ORFS) do-place
 	libraries="$$($(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	for mode in flow func shift; do \
@@ -125,8 +143,7 @@ define cts-hold
 	grep '^cts_hold:' $(FLOW_DIR)/logs/4_2_hold_$(5)_$(1).log
 endef
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.settings \
-    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_hold.tcl flow/scripts/stage_timing.tcl
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.settings $(FLOW_DIR)/cts.inputs
 	$(FLOW_STAGE) do-cts
 	$(call cts-hold,slow,SLOW,$(FLOW_DIR)/4_1_cts.odb,$(FLOW_DIR)/4_2_hold_1.odb,flow)
 	$(call cts-hold,fast,FAST,$(FLOW_DIR)/4_2_hold_1.odb,$(FLOW_DIR)/4_2_hold_2.odb,flow)
@@ -137,7 +154,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/cts.settings \
 
 # ROUTING
 # Global routing stops on any overflow, and detailed routing starts only from a clean result.
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.settings flow/scripts/grt_pre.tcl
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.settings $(FLOW_DIR)/grt.inputs
 	$(FLOW_STAGE) do-5_1_grt
 	$(call flow-timing,$@,5_1,)
 
@@ -145,7 +162,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	$(FLOW_STAGE) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISH
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/final.settings flow/scripts/final_pre.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/final.settings $(FLOW_DIR)/final.inputs
 	$(FLOW_STAGE) do-finish
 	$(call flow-timing,$@,6,$(FLOW_DIR)/6_final.spef)
 	LSQ_DB=$@ LSQ_PICTURE=$(FLOW_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
@@ -169,7 +186,7 @@ SWAP_HOLD_MARGIN := 5
 .PRECIOUS: $(SWAP_DIR)/6_final.odb
 swap: $(SWAP_DIR)/6_final.gds
 
-$(SWAP_DIR)/5_hold.odb: $(FLOW_DIR)/6_final.odb flow/scripts/eco_hold_swap.tcl
+$(SWAP_DIR)/5_hold.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/swap.inputs
 	mkdir -p $(SWAP_DIR)/logs $(SWAP_DIR)/reports
 	ECO_LIBS="$$($(FLOW_ORFS) print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" ECO_CORNER=fast \
 	  ECO_IN=$< ECO_OUT=$@ ECO_KEEP=$(SWAP_DIR)/5_hold.keep ECO_SPEF=$(FLOW_DIR)/6_final.spef \
@@ -179,7 +196,7 @@ $(SWAP_DIR)/5_hold.odb: $(FLOW_DIR)/6_final.odb flow/scripts/eco_hold_swap.tcl
 	  || { tail -n 20 $(SWAP_DIR)/logs/eco_hold_swap.log; exit 1; }
 	grep '^eco_hold_swap:' $(SWAP_DIR)/logs/eco_hold_swap.log | grep -v ' swapped '
 
-$(SWAP_DIR)/6_1_fill.odb: $(SWAP_DIR)/5_hold.odb flow/scripts/eco_swap.tcl
+$(SWAP_DIR)/6_1_fill.odb: $(SWAP_DIR)/5_hold.odb $(FLOW_DIR)/swap.inputs
 	ECO_LIBS="$$($(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" ECO_CORNER=slow \
 	  ECO_IN=$< ECO_OUT=$@ ECO_KEEP=$(SWAP_DIR)/5_hold.keep ECO_SPEF=$(FLOW_DIR)/6_final.spef \
 	  ECO_SDC=flow/constraints/lsq_flow.sdc ECO_SETUP_MARGIN=$(SWAP_SETUP_MARGIN) \
@@ -190,7 +207,7 @@ $(SWAP_DIR)/6_1_fill.odb: $(SWAP_DIR)/5_hold.odb flow/scripts/eco_swap.tcl
 	cp $(FLOW_DIR)/6_1_fill.sdc $(SWAP_DIR)/6_1_fill.sdc
 	cp $(FLOW_DIR)/6_final.sdc $(SWAP_DIR)/6_final.sdc
 
-$(SWAP_DIR)/6_final.odb: $(SWAP_DIR)/6_1_fill.odb $(FLOW_DIR)/final.settings flow/scripts/final_pre.tcl
+$(SWAP_DIR)/6_final.odb: $(SWAP_DIR)/6_1_fill.odb $(FLOW_DIR)/final.settings $(FLOW_DIR)/final.inputs
 	$(FLOW_STAGE) RESULTS_DIR=$(SWAP_DIR) LOG_DIR=$(SWAP_DIR)/logs REPORTS_DIR=$(SWAP_DIR)/reports do-6_report
 	$(call flow-timing,$@,6_swap,$(SWAP_DIR)/6_final.spef)
 	LSQ_DB=$@ LSQ_PICTURE=$(SWAP_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
