@@ -42,8 +42,7 @@ ci:
 # GLOBAL PLACEMENT
 # The first three steps of the placement stage, as the full flow runs them, without the metrics
 # reports, which change nothing in the database.
-$(FLOW_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.settings \
-    flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+$(FLOW_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.settings $(FLOW_DIR)/place.inputs
 	$(FLOW_ORFS) SKIP_REPORT_METRICS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 early: $(abspath $(PLACED_DB))
