@@ -77,6 +77,10 @@ export SETUP_SLACK_MARGIN = 30
 # Clock nets route on M5 to M7, the layers that the tree was sized for.
 export PRE_GLOBAL_ROUTE_TCL = $(LSQ_FLOW)/scripts/grt_pre.tcl
 export MIN_CLK_ROUTING_LAYER = M5
+# The router judged M6 over the register files by the free tracks of all layers, so clock nets that
+# cross the array were sent round its south edge (run route9: 287 um of global route for a 112 um
+# net, 170 ps of slew at its far sinks). Resistance-aware routing takes that net straight across.
+export ENABLE_RESISTANCE_AWARE = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
