@@ -69,7 +69,7 @@ neighbouring tracks, over the tracks of the core.
      - 225
      - 7.90%
 
-The figures are from the routed database of run route9 (``make check-grid-tracks``), and equal route7's on
+The figures are from the routed database of run release1 (``make check-grid-tracks``), and equal route7's on
 the same outline, since the grid does not change after the floorplan. On the larger core of run route6 they were 9.40%, 15.87% and 7.68%.
 
 Bumps
@@ -87,15 +87,15 @@ Static drop
 -----------
 
 ``signoff`` computes the static drop of each rail at the power of the ``workload`` run, with each rail fed
-at the points of its pads, against a limit of 2.4% per rail. On run route9, VDD drops by 1.83% (12.8 mV, at
-the write-clock gate of the even address-drain macro) and VSS by 1.73% (12.1 mV), both within the limit. On
-run route7, with the same grid, they were 1.33% (9.3 mV) and 1.82% (12.8 mV). The worst VDD drop lies at the
-macro array in the north-east, where the CAMs, the search and the macros draw their peak current. On run
-route6, with 1.6 um straps every 10 um and one VDD strap under each VDD pad, VDD dropped by 3.25% (22.8 mV)
-and VSS by 2.37%.
+at the points of its pads, against a limit of 2.4% per rail. On run release1 (release 1.0), VDD drops by
+1.73% (12.1 mV, at the write-clock gate of the even address-drain macro) and VSS by 1.72% (12.0 mV), both
+within the limit. On run route9, with the same grid, they were 1.83% (12.8 mV) and 1.73% (12.1 mV), and on
+run route7 1.33% (9.3 mV) and 1.82% (12.8 mV). The worst VDD drop lies at the macro array in the north-east,
+where the CAMs, the search and the macros draw their peak current. On run route6, with 1.6 um straps every
+10 um and one VDD strap under each VDD pad, VDD dropped by 3.25% (22.8 mV) and VSS by 2.37%.
 
-.. figure:: ../runs/route9_ir_vdd.png
+.. figure:: ../runs/release1_ir_vdd.png
 
-   Static VDD drop of run route9 at each cell's supply pin, from blue (none) through yellow to red (12.8 mV).
+   Static VDD drop of run release1 at each cell's supply pin, from blue (none) through yellow to red (12.1 mV).
    The macros, which have no pins inside them, are black. Drawn by ``scripts/ir_map.py`` from the sign-off
    run's ``ir/VDD.voltage.csv``.

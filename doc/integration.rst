@@ -7,11 +7,11 @@ registers and the rules that its neighbours keep are given in the interface spec
 floorplan, clocks and budgets in the design specification. We refer to their sections here rather than
 repeat them.
 
-The figures in these notes come from run route9 and are kept in the tables, each row with the step that
-gave it. Route9's final database is the flow's routed database after the threshold-voltage ECO, which
-gave four buffers on one hold path their RVT twins and changed no wire, and sign-off's figures come from
-its full run on that database. The block is not signed off, and a row that misses its target
-says so. Figures that rest on the register files' typical-only Liberty view are estimates.
+The figures in these notes come from run release1, which is release 1.0, and are kept in the tables,
+each row with the step that gave it. Its final database is the flow's routed database after the
+threshold-voltage ECO, which gave 5 cells on hold paths their slower twins and 17 cells on setup paths their
+SLVT twins and changed no wire, and sign-off's figures come from its full run on that database. The block
+is not signed off, and a row that misses its target says so. Figures that rest on the register files' typical-only Liberty view are estimates.
 
 Outline and pins
 ----------------
@@ -20,7 +20,7 @@ The block is placed with its west edge toward the address pipes and its east edg
 Its outline was fixed at RTL freeze (design specification, section Outline). The abstract view obstructs M1
 to M9 over the whole die, so the top routes nothing across the block and reaches it only at its edge pins.
 
-.. list-table:: Outline, run route9
+.. list-table:: Outline, run release1
    :header-rows: 1
    :widths: 34 40 26
 
@@ -31,7 +31,7 @@ to M9 over the whole die, so the top routes nothing across the block and reaches
      - 185.76 x 139.32 um
      - ``signoff`` placement, full run
    * - Core, utilisation
-     - 181.44 x 136.08 um, 53.09% (54% is the target, a miss)
+     - 181.44 x 136.08 um, 52.92% (54% is the target, a miss)
      - ``signoff`` placement, full run
 
 Each port group has its own edge, as the data flow runs (design specification, section Pins). The order of
@@ -89,14 +89,12 @@ The timing models count their arcs from the edge at the ``clk`` pin (section Tim
 the insertion delay themselves.
 
 The insertion delay is capped at 350 ps (design specification, section Clocks, resets and modes) so that the
-chip can balance the tap against the cache's insertion. On route9 the register-file clock pins lie inside
-the registers' range, but one branch of the register tree arrives late: its leaf nets are routed on M2 to
-M4, where the tree was estimated on M5 to M7. Those registers set the insertion delay and the skew, which
-miss the cap and the 80 ps skew limit, and eight port registers on that branch lie further from the mean
-than the ports allow. The top must allow for those ports' real arrivals (``flush_sq_idx_r[4]`` at 379.6 ps
-at SS) until a run clears the miss.
+chip can balance the tap against the cache's insertion. On release 1.0 (run release1) the insertion delay
+and the skew meet their limits with the register-file clock pins included, and every port register lies
+within its window of the mean arrival. Route9's late branch, whose clock net was routed round the
+register-file array, is gone since the global route became resistance-aware.
 
-.. list-table:: Clock arrival at the block's sinks, run route9, final database, ``func`` mode (ps)
+.. list-table:: Clock arrival at the block's sinks, run release1, final database, ``func`` mode (ps)
    :header-rows: 1
    :widths: 40 16 16 28
 
@@ -105,32 +103,32 @@ at SS) until a run clears the miss.
      - FF
      - Source
    * - ``clk`` mean arrival at the registers, from which the port budgets count
-     - 310.7
-     - 203.4
+     - 306.7
+     - 199.1
      - ``signoff`` clocks
    * - ``clk`` port registers, largest distance from the mean (limit 55.6)
-     - 68.9, a miss
-     - 59.4, a miss
+     - 32.0
+     - 19.8
      - ``signoff`` clocks
    * - ``clk`` registers, earliest to latest
-     - 268.6 to 379.8
-     - 176.0 to 263.0
+     - 266.2 to 343.6
+     - 172.9 to 234.4
      - ``make check-clock``
    * - ``clk`` register-file clock pins, earliest to latest
-     - 312.2 to 340.2
-     - 199.6 to 222.4
+     - 307.0 to 323.0
+     - 194.3 to 206.3
      - ``make check-clock``
    * - ``clk`` insertion at the latest sink, a register (limit 350)
-     - 379.8, a miss
-     - 263.0
+     - 343.6
+     - 234.4
      - ``make check-clock``
    * - ``clk`` skew over every sink (limit 80)
-     - 111.1, a miss
-     - 87.0, a miss
+     - 77.4
+     - 61.5
      - ``make check-clock``
    * - ``axi_clk`` registers, earliest to latest (limit 420)
-     - 372.1 to 375.7
-     - 242.3 to 245.2
+     - 372.1 to 375.5
+     - 240.0 to 242.8
      - ``make check-clock``
 
 The block makes ``axi_clk`` itself from ``clk`` and never exports it. The AXI side sees it only through
@@ -233,7 +231,7 @@ instead. At 1.25 times the workload's power, the chip's grid, bumps and package 
 in the last row of the table, per rail, at the block's pads. VDD is the tighter rail. The share follows the
 block's drop of each run and is taken again from the run that the chip integrates.
 
-.. list-table:: Power and static drop, run route9
+.. list-table:: Power and static drop, run release1
    :header-rows: 1
    :widths: 34 40 26
 
@@ -241,20 +239,20 @@ block's drop of each run and is taken again from the run that the chip integrate
      - Value
      - Source
    * - Power of the peak workload (``workload`` run, TT, 0.70 V)
-     - 47.5 mW, of which 17.2 mW the register files, 7.4 mW the clock network and 1.2 mW leakage
+     - 47.1 mW, of which 17.2 mW the register files, 7.2 mW the clock network and 1.2 mW leakage
      - ``signoff`` power, full run
    * - Bump pads and feed points
      - 12 pads, 54 VDD and 54 VSS points on M9, farthest point of the die 69.9 um (VDD) and 70.7 um
        (VSS) from its pads
      - ``make check-bumps``, final database
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 1.83% (12.8 mV), VSS 1.73% (12.1 mV)
+     - VDD 1.73% (12.1 mV), VSS 1.72% (12.0 mV)
      - ``signoff`` ir, full run
    * - Static drop at 1.25 times that power (limit 3%)
-     - VDD 2.29% (16.0 mV), VSS 2.16% (15.1 mV)
+     - VDD 2.16% (15.1 mV), VSS 2.14% (15.0 mV)
      - The row above times 1.25
    * - Share of the 3% (21.0 mV) left for the chip's grid, bumps and package
-     - VDD 0.71% (5.0 mV), VSS 0.84% (5.9 mV)
+     - VDD 0.84% (5.9 mV), VSS 0.86% (6.0 mV)
      - 3% less the row above
 
 Test access
@@ -322,7 +320,7 @@ netlist written from the final database in Icarus, with the kit's cell models an
 output, and check function only. Timing in the ``shift`` mode is sign-off's. No test patterns have been
 generated for the block, and only the shift path of the chains has been simulated.
 
-.. list-table:: Test results, run route9
+.. list-table:: Test results, run release1
    :header-rows: 1
    :widths: 28 46 26
 
@@ -341,7 +339,7 @@ generated for the block, and only the shift path of the chains has been simulate
        eight register files over all 64 rows
      - ``make mbist-netlist``, final netlist
    * - ``shift`` mode timing
-     - Setup +666.6 ps at SS. Hold +13.5 ps at SS, +12.7 ps at TT and +0.2 ps at FF
+     - Setup +675.0 ps at SS. Hold +25.2 ps at SS, +12.3 ps at TT and +5.3 ps at FF
      - ``signoff`` slack, full run
 
 Views
@@ -383,7 +381,7 @@ The constraint files keep the driving cell and the 5 fF loads of the interface s
 extraction rules hold a single process model, so there is one SPEF, and both timing models are written
 from it. Only the cells' Liberty differs between the corners.
 
-The views were written by ``make views`` from run route9's final database after the threshold-voltage
+The views were written by ``make views`` from run release1's final database after the threshold-voltage
 ECO, with its own extraction.
 
 Timing models
@@ -419,8 +417,8 @@ model's error cannot take up the margin that the uncertainty keeps at the top. T
 the other corner (the SS model at FF is off by up to 247 ps) and on the earlier models, which have no AXI
 arcs.
 
-On run route9's final database after the threshold-voltage ECO, the check fails at both corners, with
-56 findings. The table gives, for each group and corner, the flat block and the model at the group's
+On run release1's final database after the threshold-voltage ECO, the check fails at both corners, with
+58 findings. The table gives, for each group and corner, the flat block and the model at the group's
 tightest port in the flat block, their difference (model minus flat) and the largest difference at any
 port of the group, in ps. A later setup requirement, an earlier hold requirement, a later earliest
 clock-to-output or an earlier latest clock-to-output makes the model optimistic.
@@ -428,38 +426,38 @@ clock-to-output or an earlier latest clock-to-output makes the model optimistic.
 ===========  =========================  =======  ========  =======  ==========  =======  ========  =======  ==========
 Ports        Figure                     SS flat  SS model  SS diff  SS largest  FF flat  FF model  FF diff  FF largest
 ===========  =========================  =======  ========  =======  ==========  =======  ========  =======  ==========
-``ld_*``     setup required             835.3    872.2     +36.9    +36.9       1006.3   1026.8    +20.6    +20.6
-``ld_*``     hold required              241.7    221.0     -20.7    -29.1       176.9    162.2     -14.7    -16.4
-``sta_*``    setup required             811.3    853.1     +41.9    +51.6       982.1    1002.3    +20.2    +23.7
-``sta_*``    hold required              253.8    231.6     -22.3    -34.1       176.7    163.1     -13.6    -22.1
-``std_*``    setup required             988.3    1011.7    +23.5    +41.1       1027.0   1042.4    +15.4    +18.3
-``std_*``    hold required              274.5    255.0     -19.5    -38.4       181.1    169.1     -12.1    -25.5
-``cmt_*``    setup required             1163.2   1187.3    +24.1    +28.9       1177.4   1192.5    +15.1    +17.4
-``cmt_*``    hold required              231.0    207.8     -23.2    -29.5       185.1    168.8     -16.3    -16.9
-``cmt_*``    clock to output, latest    603.1    595.5     -7.5     -7.5        377.2    374.4     -2.7     -2.8
-``cmt_*``    clock to output, earliest  480.5    489.7     +9.2     +9.2        294.0    299.8     +5.8     +6.1
-``flush_*``  setup required             956.5    1003.4    +46.9    +46.9       1064.8   1090.6    +25.8    +25.9
-``flush_*``  hold required              250.3    225.4     -24.9    -31.8       189.0    173.9     -15.1    -20.4
-``rst_n``    setup required             1032.9   1052.4    +19.5    +19.5       1060.5   1071.9    +11.3    +11.3
-``rst_n``    hold required              250.6    228.2     -22.5    -22.5       182.1    167.6     -14.4    -14.4
-``drn_*``    setup required             945.9    971.6     +25.8    +25.8       1006.6   1027.8    +21.1    +21.1
-``drn_*``    hold required              249.5    226.2     -23.2    -23.2       176.8    162.6     -14.2    -14.2
-``drn_*``    clock to output, latest    539.5    531.8     -7.6     -9.2        315.0    312.1     -2.9     -4.3
-``drn_*``    clock to output, earliest  371.0    382.0     +11.0    +16.3       228.0    234.6     +6.6     +9.2
-``fwd_*``    clock to output, latest    682.5    675.0     -7.6     -9.6        400.8    398.0     -2.8     -4.6
-``fwd_*``    clock to output, earliest  430.1    437.6     +7.5     +20.1       260.1    264.9     +4.8     +11.3
-``s_axi_*``  setup required             1989.8   1995.6    +5.9     -8.2        2142.4   2144.0    +1.6     -6.2
-``s_axi_*``  hold required              206.1    190.2     -15.8    -15.8       163.9    155.6     -8.2     -8.2
-``s_axi_*``  clock to output, latest    567.2    559.7     -7.5     -9.7        342.6    339.9     -2.7     -4.5
-``s_axi_*``  clock to output, earliest  446.6    458.8     +12.2    +16.8       278.3    285.8     +7.5     +9.7
-``tap_*``    setup required             9968.0   9972.4    +4.4     +6.6        9978.0   9981.1    +3.1     +5.0
-``tap_*``    hold required              31.9     17.2      -14.7    -18.9       28.6     22.4      -6.3     -8.2
-``tap_*``    clock to output, latest    10224.7  10213.3   -11.4    -11.4       10119.9  10115.3   -4.6     -4.6
-``tap_*``    clock to output, earliest  10190.8  10188.9   -1.9     -1.9        10103.8  10103.8   +0.0     +0.0
-``scan_*``   setup required             1172.0   1195.7    +23.7    +30.7       1175.0   1190.1    +15.1    +15.1
-``scan_*``   hold required              235.7    212.5     -23.2    -27.2       177.4    164.5     -12.9    -15.8
-``scan_*``   clock to output, latest    576.7    566.9     -9.8     -12.1       357.6    353.0     -4.6     -9.4
-``scan_*``   clock to output, earliest  399.7    405.7     +6.0     +23.8       249.9    256.5     +6.6     +13.9
+``ld_*``     setup required             847.9    882.7     +34.8    +35.1       1009.8   1029.7    +19.8    +19.8
+``ld_*``     hold required              244.8    223.6     -21.2    -29.1       173.6    161.8     -11.8    -16.1
+``sta_*``    setup required             787.5    819.5     +32.0    +44.4       974.9    987.5     +12.7    +23.3
+``sta_*``    hold required              254.5    232.2     -22.2    -26.9       174.0    161.3     -12.7    -21.2
+``std_*``    setup required             1036.1   1060.1    +23.9    +40.5       1048.3   1062.1    +13.9    +16.5
+``std_*``    hold required              254.1    230.9     -23.2    -30.3       170.3    158.6     -11.8    -22.8
+``cmt_*``    setup required             1192.3   1214.8    +22.5    +26.3       1186.3   1199.8    +13.4    +14.6
+``cmt_*``    hold required              236.3    214.2     -22.2    -27.4       180.0    166.7     -13.3    -15.3
+``cmt_*``    clock to output, latest    549.3    541.3     -7.9     -7.9        334.5    331.6     -3.0     -3.0
+``cmt_*``    clock to output, earliest  474.6    483.4     +8.8     +8.8        289.2    294.3     +5.1     +5.5
+``flush_*``  setup required             996.9    1032.2    +35.4    +40.0       1072.2   1087.6    +15.4    +20.9
+``flush_*``  hold required              260.0    236.9     -23.0    -27.1       179.9    162.7     -17.2    -17.2
+``rst_n``    setup required             1026.2   1046.8    +20.5    +20.5       1057.0   1068.5    +11.6    +11.6
+``rst_n``    hold required              233.0    211.8     -21.3    -21.3       176.9    162.6     -14.2    -14.2
+``drn_*``    setup required             942.8    975.1     +32.3    +32.3       999.3    1020.2    +21.0    +21.0
+``drn_*``    hold required              247.5    224.0     -23.6    -23.6       176.0    162.4     -13.5    -13.5
+``drn_*``    clock to output, latest    534.8    526.7     -8.0     -9.6        310.4    307.3     -3.1     -4.5
+``drn_*``    clock to output, earliest  369.4    379.6     +10.2    +15.7       225.6    231.8     +6.2     +8.5
+``fwd_*``    clock to output, latest    646.9    638.9     -8.0     -10.3       385.4    382.4     -3.1     -5.0
+``fwd_*``    clock to output, earliest  430.7    437.8     +7.1     +19.4       260.5    265.0     +4.5     +10.8
+``s_axi_*``  setup required             1984.3   1990.4    +6.1     -8.2        2134.1   2136.3    +2.2     -5.8
+``s_axi_*``  hold required              204.8    188.5     -16.3    -16.3       163.0    154.4     -8.6     -8.6
+``s_axi_*``  clock to output, latest    570.9    563.0     -7.9     -10.3       343.9    340.9     -3.0     -4.9
+``s_axi_*``  clock to output, earliest  445.6    457.0     +11.4    +16.6       275.5    282.4     +6.9     +9.1
+``tap_*``    setup required             9966.8   9972.0    +5.3     +7.3        9976.5   9980.0    +3.5     +5.3
+``tap_*``    hold required              27.4     13.7      -13.7    -17.8       26.2     20.3      -5.9     -7.9
+``tap_*``    clock to output, latest    10220.6  10210.3   -10.3    -10.3       10117.0  10112.9   -4.1     -4.1
+``tap_*``    clock to output, earliest  10187.5  10186.2   -1.3     -1.3        10101.4  10101.6   +0.2     +0.2
+``scan_*``   setup required             1170.0   1193.0    +23.0    +24.6       1174.8   1189.0    +14.3    +14.3
+``scan_*``   hold required              233.3    209.9     -23.4    -27.3       174.4    161.4     -12.9    -15.5
+``scan_*``   clock to output, latest    562.3    549.6     -12.8    -12.8       339.5    331.2     -8.4     -9.9
+``scan_*``   clock to output, earliest  384.5    389.6     +5.1     +23.0       240.8    242.1     +1.3     +13.3
 ===========  =========================  =======  ========  =======  ==========  =======  ========  =======  ==========
 
 With the arrivals that the block's own budgets give, the worst slack at any port is as follows (ps).
@@ -467,17 +465,17 @@ With the arrivals that the block's own budgets give, the worst slack at any port
 =====  ==========================  ==========================  =========================  ==========================
 Check  SS flat                     SS model                    FF flat                    FF model
 =====  ==========================  ==========================  =========================  ==========================
-setup  13.3 (``flush_sq_idx[1]``)  60.2 (``flush_sq_idx[1]``)  233.2 (``rst_n``)          244.6 (``rst_n``)
-hold   13.8 (``std_data[120]``)    33.3 (``std_data[120]``)    0.4 (``flush_lq_idx[4]``)  15.5 (``flush_lq_idx[4]``)
+setup  13.1 (``sta_addr[55]``)     45.1 (``sta_addr[55]``)     231.5 (``drn_ready``)      245.8 (``rst_n``)
+hold   24.1 (``flush_sq_idx[0]``)  47.1 (``flush_sq_idx[0]``)  5.4 (``cmt_st_count[0]``)  18.7 (``cmt_st_count[0]``)
 =====  ==========================  ==========================  =========================  ==========================
 
-Where the flat block has +13.8 ps of hold at SS and +0.4 ps at FF, which are sign-off's ``func`` figures,
-the models give +33.3 ps and +15.5 ps. The differences have three causes.
+Where the flat block has +24.1 ps of hold at SS and +5.4 ps at FF, which are sign-off's ``func`` figures,
+the models give +47.1 ps and +18.7 ps. The differences have three causes.
 
 * ``write_timing_model`` sets the derates aside while it writes, so the 5% derates of the constraints are
   missing from the setup and hold arcs, on the clock tree inside the block as well as on the data paths.
   The top's derates act on the clock-to-output arcs but not on the checks. The core's inputs are
-  therefore optimistic by 19 to 52 ps at SS and 11 to 26 ps at FF. On run route7's database, with the
+  therefore optimistic by 20 to 44 ps at SS and 12 to 23 ps at FF on release1. On run route7's database, with the
   derates unset on both sides (``MODEL_COMPARE_DERATES=0``), the tightest port of each input group agreed
   within 5 ps except ``std_*`` setup at SS (+8.1 ps), ``s_axi_*`` setup at SS (-8.5 ps) and ``sta_*`` setup
   at FF (-7.6 ps), and the worst hold at any port agreed within 0.2 ps at both corners. That comparison was
@@ -486,7 +484,7 @@ the models give +33.3 ps and +15.5 ps. The differences have three causes.
   into the block (``std_data``, up to 27 fF) see the slew of the driver in the flat block but not in the
   model, which moved their requirements by up to 19 ps at SS in either direction on run route7.
 * The clock-to-output arcs are built from the late delays alone, so the earliest clock-to-output of a
-  model is up to 24 ps later than the flat block's at SS. The latest is 7 to 12 ps earlier, because the
+  model is up to 23 ps later than the flat block's at SS. The latest is 8 to 13 ps earlier, because the
   load axis of each arc starts from the port's own wire.
 
 Until the models carry the derates, the top should time hold at the block's ports on the netlist and SPEF

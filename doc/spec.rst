@@ -721,6 +721,14 @@ delay buffer with 18 loads, which put the MBIST engine's port registers 68 ps be
 and its 73 ps enable setup time set the worst setup path. Sink clusters are kept within 30 um, since
 leaf nets of 75 um of wire a sink behind the load ports' gates broke the 60 ps clock slew limit.
 
+The global router keeps a net on the clock layers only if it drives no register, so leaf nets take the
+signal layers. Over the register files M6 is the only horizontal layer open to the clock, while the
+router's first stage weighs a route by the free tracks of all layers together. In run route9 it therefore
+sent the clock nets that cross the array round the array's south edge. The net from
+``clkbuf_2_3__f_clk_regs`` to ten leaf buffers took 287 um of global route for a 112 um bounding box, and
+its far buffers arrived 40 to 50 ps late with 170 ps of input slew, which set the block's insertion delay
+and skew. The global route is therefore resistance-aware, which routes that net in 155 um.
+
 Hold is repaired twice. The tree step repairs with both corners loaded and leaves hold between ``clk``
 and ``axi_clk`` out, because there the divided clock takes the slow corner's latency up to its divider at
 the fast corner too. Four sessions then repair hold with one corner each, as sign-off times it: the

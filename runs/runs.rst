@@ -113,7 +113,18 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 76,971 cells
      - 11,117
      - 181.44 x 136.08
+   * - release1
+     - as route9; resistance-aware global route; release 1.0
+     - GDS, threshold-voltage ECO, full sign-off and release runs
+     - +13.1 (func, SS, sign-off)
+     - 0.0 (sign-off)
+     - +5.4 (func, FF); +5.3 (shift, FF), sign-off
+     - 0
+     - 0 (router and deck)
+     - 76,446 cells
+     - 11,076
+     - 181.44 x 136.08
 
-Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``
-and ``route9.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
-``route7_layout.png`` and ``route9_layout.png``.
+Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
+``route9.rst`` and ``release1.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route7_layout.png``, ``route9_layout.png`` and ``release1_layout.png``.

@@ -6,26 +6,31 @@ words, forwards store data to loads, checks memory ordering, and drains two comm
 cache. A counting signature (four partitions of 64 saturating counters) lets most loads skip the search of
 the store queue. Store addresses and data sit in eight 64x64 two-port register-file macros.
 
-![Routed layout of run route9: the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/route9_layout.png)
+![Routed layout of release 1.0 (run release1): the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release1_layout.png)
 
-**Status: not signed off.** Run route9 (`runs/route9.rst`) rebuilt the design from the committed files on an
-empty build folder and took it to GDS, with a hold and setup threshold-voltage ECO on the routed database
-(`make swap`). Its full `signoff run` on that final database ended `SIGNOFF OPEN lsq (not signed off): 27 passed; open: clocks`. Setup is met at SS
-(+11.8 ps), hold is non-negative in both modes at every corner (+0.4 ps in `func` and +0.2 ps in `shift` at
-FF, the tightest), and DRC, LVS, routing, equivalence, gate simulation, crossings, power and the static drop
-pass. Still open, each in `signoff/pending` with its figure: the clock slew at TT on 14 clock pins and the
-port skew of eight port registers (sign-off's clocks group), the clock insertion delay and skew of one late
-branch of the register tree (`make check-clock`), the utilisation (`make check-outline`), and the timing
+**Release 1.0, not signed off.** Release 1.0 is run release1 (`runs/release1.rst`), built by `make signoff`
+from a clean checkout on an empty build folder in 4 h 46 min. Its global route and every later stage ran on commit 6ffb882
+(the checkout was cloned at 289c5db and moved to 6ffb882 before global routing began; the stages before it
+have the same inputs at both commits, and their databases equal run route9's bit for bit). Its full
+`signoff run` on the final database ended `SIGNOFF OPEN lsq (not signed off): 28 passed; open: clocks`, and
+`signoff run --release` on the same build is recorded in `runs/release1.rst`. Setup is met at SS (+13.1 ps),
+hold is met in both modes at every corner (+5.4 ps in `func` and +5.3 ps in `shift` at FF, the tightest),
+the clock insertion delay and skew meet their limits with the register-file pins included, the port
+registers lie within their window of the mean arrival, and DRC, LVS, routing, equivalence, gate simulation,
+crossings, power and the static drop pass. Still open, each in `signoff/pending` with its figure: the clock
+slew at TT on one clock pin (sign-off's clocks group), the utilisation (`make check-outline`), and the timing
 models against the flat block (`make model-compare`). The RTL is frozen (section RTL freeze below). The
 specification and the interface specification are in `doc/`, with the design review in
 `doc/design_review.rst`, the power grid in `doc/grid.rst` and the integration notes in
-`doc/integration.rst`.
+`doc/integration.rst`. Sign-off is the installed `signoff` command, which the project needs as a tool; only
+its `SIGNOFF PASS` counts as signed off.
 
 ## Targets and measured results
 
-Bench figures come from the runs of `make test`. Layout figures come from run route9, built from commit
-207e28a: sign-off's figures from its full run on the final database, and the project's own checks from
-`make checks`, `make scan-shift`, `make mbist-netlist` and `make model-compare` on the same database.
+Bench figures come from the runs of `make test`. Layout figures come from run release1, built from commit
+6ffb882: sign-off's figures from its full run on the final database (recorded in `runs/signoff.csv`), and
+the project's own checks from `make checks`, `make xcheck`, `make scan-shift`, `make mbist-netlist` and
+`make model-compare` on the same database.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -33,27 +38,27 @@ Bench figures come from the runs of `make test`. Layout figures come from run ro
 | searches | at least 950 per 1000 cycles | 980 | bench `workload` |
 | forwarding latency | at most 7 cycles | 7 | bench `latency` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 | `make test` |
-| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +11.8 ps (func, SS); shift +666.6 ps | route9, sign-off |
-| hold | clean at every corner | func +13.8 ps SS, +11.5 ps TT, +0.4 ps FF; shift +13.5 ps SS, +12.7 ps TT, +0.2 ps FF | route9, sign-off |
-| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner | route9, sign-off |
-| clock slew | 60 ps | 115.1 ps at TT on 14 clock pins, a miss | route9, sign-off |
-| port registers near the mean clock arrival | within 55.6 ps | 68.9 ps at SS, 62.7 ps at TT, 59.4 ps at FF on 8 port registers, a miss | route9, sign-off |
-| skew | at most 80 ps | 111.1 ps at SS, 87.0 ps at FF, a miss (register-file clock pins inside the registers' range) | route9, `make check-clock` |
-| insertion delay | 350 ps, 420 ps through the divider | 379.8 ps (`clk`, a register on the late branch), a miss; 375.7 ps (`axi_clk`) at SS | route9, `make check-clock` |
-| static IR drop | 2.4% per rail | VDD 1.83%, VSS 1.73% | route9, sign-off |
-| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | route9, sign-off |
-| cells | about 50,000 (the plan's estimate) | 68,394 placed and 76,971 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | route9 |
-| utilisation | 54%, 4:3 outline | 53.09% on 181.44 x 136.08 um, a miss; die 185.76 x 139.32 um | route9, `make check-outline` |
-| die area | at most 25,900 um2 | 25,880.1 um2 | route9, sign-off |
-| SLVT share | at most 35% of cells | 12.24% | route9, `make check-slvt` |
-| grid track share | at most 20% of each of M5 to M7 | 9.36%, 15.92%, 7.90% | route9, `make check-grid-tracks` |
-| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | route9, `make check-bumps` |
-| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 4096 bits shifted through | route9 final netlist, `make scan-shift` |
-| memory test | March C- on all eight macros through the TAP | status 006, no failure | route9 final netlist, `make mbist-netlist` |
-| known outputs after reset | no control output unknown | all 12 control outputs known | `make xcheck` |
-| power | reported | 47.5 mW at TT in the `workload` run, 17.2 mW of it the macros | route9, sign-off |
-| timing models | within 5 ps of the flat block | 56 findings, up to 51.6 ps at SS, a miss (the models leave out the 5% derates) | route9, `make model-compare` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, clocks open (clock slew and port skew, both pending) | route9 |
+| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +13.1 ps (func, SS); shift +675.0 ps | release1, sign-off |
+| hold | clean at every corner | func +24.1 ps SS, +11.5 ps TT, +5.4 ps FF; shift +25.2 ps SS, +12.3 ps TT, +5.3 ps FF | release1, sign-off |
+| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner | release1, sign-off |
+| clock slew | 60 ps | 118.3 ps at TT on 1 of 10,731 clock pins, a miss | release1, sign-off |
+| port registers near the mean clock arrival | within 55.6 ps | 32.0 ps at SS, 23.8 ps at TT, 19.8 ps at FF | release1, sign-off |
+| skew | at most 80 ps | 77.4 ps at SS, 61.5 ps at FF, register-file clock pins included | release1, `make check-clock` |
+| insertion delay | 350 ps, 420 ps through the divider | 343.6 ps (`clk`), 375.5 ps (`axi_clk`) at SS | release1, `make check-clock` |
+| static IR drop | 2.4% per rail | VDD 1.73%, VSS 1.72% | release1, sign-off |
+| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release1, sign-off |
+| cells | about 50,000 (the plan's estimate) | 68,394 placed and 76,446 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release1 |
+| utilisation | 54%, 4:3 outline | 52.92% on 181.44 x 136.08 um, a miss; die 185.76 x 139.32 um | release1, `make check-outline` |
+| die area | at most 25,900 um2 | 25,880.1 um2 | release1, sign-off |
+| SLVT share | at most 35% of cells | 12.35% | release1, `make check-slvt` |
+| grid track share | at most 20% of each of M5 to M7 | 9.36%, 15.92%, 7.90% | release1, `make check-grid-tracks` |
+| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release1, `make check-bumps` |
+| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 4096 bits shifted through | release1 final netlist, `make scan-shift` |
+| memory test | March C- on all eight macros through the TAP | status 006, no failure | release1 final netlist, `make mbist-netlist` |
+| known outputs after reset | no control output unknown | all 12 control outputs known | release1, `make xcheck` |
+| power | reported | 47.1 mW at TT in the `workload` run, 17.2 mW of it the macros | release1, sign-off |
+| timing models | within 5 ps of the flat block | 58 findings, up to 44.4 ps at SS, a miss (the models leave out the 5% derates) | release1, `make model-compare` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, clocks open (clock slew on one pin, pending) | release1 |
 
 ## RTL freeze
 
