@@ -241,3 +241,42 @@ The project's own checks on the final database (``make checks``, ``make xcheck``
      - pass, 4096 bits returned through 16 chains of 666 or 667 flops
    * - ``make mbist-netlist``
      - pass, March C- on the 8 macros through the TAP, status 006
+
+Release run
+-----------
+
+``signoff run signoff/lsq.toml --release`` on the same build took 39 min (``-j 8``) and ended::
+
+    SIGNOFF FAIL lsq (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record group compared the figures with ``runs/signoff.csv`` and passed. The release bars fail the
+clocks group, which the pending list keeps open in the other runs, on the same clock pin. The release run
+and a CI run (``.ci/run`` in a clean clone of commit ce3194b, rc 0 in 27 min 49 s) shared the machine.
+
+Views
+-----
+
+``make views`` and ``make model-compare`` ran in the same checkout on the final database. The views were
+written as the integration notes describe; the model check fails with 58 findings at its 5 ps tolerance, up
+to 44.4 ps at SS (route9: 56 findings, up to 51.6 ps), for the reason given there (the models leave out the
+5% derates).
+
+Open, and the next fixes
+------------------------
+
+* Clock slew at TT on one register. The tree builder leaves a register now and then on a net of the upper
+  tree (here ``u_store_cam.remove_hash[21]``; route9 also had ``u_load_cam.valid[15]`` on
+  ``clknet_2_0__leaf_clk_regs``). A step in the tree stage that moves each such register to the nearest leaf
+  buffer's net under the same upper net is the fix. It changes the tree, so it needs a full run from the
+  tree stage.
+* Utilisation is 52.92% against 54% within 0.5 points, since hold repair adds fewer cells than it did when
+  the outline was derived. Meeting it needs a core one step smaller, which changes the outline fixed at RTL
+  freeze.
+* The timing models leave out the derates (integration notes, section Timing models).
+* The ``func`` hold margin at FF is 5.4 ps after the swap stage, and the clock skew at SS 77.4 ps against
+  80 ps, so neither has much room.
+* The checkout was moved from 289c5db to 6ffb882 during the run, before global route. The stages before it
+  were shown to be identical by their checksums, but a build of 6ffb882 from a clean checkout alone has not
+  been made.
+* Resistance-aware global routing is not documented by the tool, so what it weighs was judged only by its
+  results.

@@ -13,7 +13,7 @@ from a clean checkout on an empty build folder in 4 h 46 min. Its global route a
 (the checkout was cloned at 289c5db and moved to 6ffb882 before global routing began; the stages before it
 have the same inputs at both commits, and their databases equal run route9's bit for bit). Its full
 `signoff run` on the final database ended `SIGNOFF OPEN lsq (not signed off): 28 passed; open: clocks`, and
-`signoff run --release` on the same build is recorded in `runs/release1.rst`. Setup is met at SS (+13.1 ps),
+`signoff run --release` on the same build ended `SIGNOFF FAIL lsq (not signed off): 28 passed; failed: clocks`, on the same pin. Setup is met at SS (+13.1 ps),
 hold is met in both modes at every corner (+5.4 ps in `func` and +5.3 ps in `shift` at FF, the tightest),
 the clock insertion delay and skew meet their limits with the register-file pins included, the port
 registers lie within their window of the mean arrival, and DRC, LVS, routing, equivalence, gate simulation,
@@ -88,7 +88,8 @@ failing test, stated in its commit.
 | `make cell-count` | the RTL synthesised again with its units kept apart, and its cells counted per unit |
 
 CI (`.ci/run`, that is `make ci`) took 21 min 36 s in a clean clone with an empty HOME on an otherwise idle
-15-core machine, at commit 130e074, and 61 minutes before its flow was cut to global placement.
+15-core machine, at commit 130e074, and 61 minutes before its flow was cut to global placement. At commit
+ce3194b it passed in 27 min 49 s beside the release run.
 
 Tools: the installed `signoff` command (version 1.6d) is the project's sign-off and is needed for `make test`;
 Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7
