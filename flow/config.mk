@@ -33,9 +33,9 @@ export ADDER_MAP_FILE :=
 # flop, and clock tree, repair and hold buffers add 8 to 24% after that, of which we take the middle.
 export LSQ_UTILISATION = 0.54
 export LSQ_ROUTED_GROWTH = 1.16
-# The outline derived from the routed area of run route6 (specification, Floorplan): 168 steps,
-# a core of 181.44 x 136.08 um at 54.1%.
-export LSQ_CORE_STEPS = 168
+# The outline derived from the routed area of run release1 (specification, Floorplan): 166 steps,
+# a core of 179.28 x 134.46 um, where that run's 13,066 um2 of cells, taps and macros are 54.2%.
+export LSQ_CORE_STEPS = 166
 export LSQ_GROWTH_RANGE = 1.08 1.24
 export PRE_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/scan_replace.tcl

@@ -8,6 +8,55 @@ source $::env(LSQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# REGISTERS ON UPPER TREE NETS
+# The tree builder leaves a few registers on nets of the upper tree, beside the leaf buffers that
+# the net drives. In run release1 u_store_cam.remove_hash[21] stayed on clknet_2_1__leaf_clk_regs
+# (172 um of wire, 55 um from its driver) and read 118.3 ps of clock slew at TT against the 60 ps
+# limit, and run route9 had two such registers. Each one moves to the nearest leaf buffer's net
+# under the same upper net, before the scan chains are ordered by leaf below.
+set orphans 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $leaves] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf]
+      }
+    }
+    set target [[[lindex $best 1] findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    puts [format "cts_post: register %s moved from %s to %s, %.1f um from its buffer" \
+      [[$iterm getInst] getName] [$net getName] [$target getName] \
+      [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}]]
+    incr orphans
+  }
+}
+puts "cts_post: $orphans registers moved from upper tree nets to leaf nets"
+estimate_parasitics -placement
+
 # SCAN CHAINS BY CLOCK LEAF
 # The chains were stitched by location before the tree existed, so most links joined flops on
 # different leaf nets. A scan link has no logic, and the skew between two leaves became a hold
