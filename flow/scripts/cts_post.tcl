@@ -486,6 +486,181 @@ foreach name $::hung {
 }
 puts "cts_post: [llength $::held_gates] held clock gates hung on the tree, [dict size $pairs] through buffers of their own"
 
+# GATED BRANCHES
+# The tree builder hangs each gate of the register tree on a leaf net by its own estimate of the
+# delay behind the gate, which is coarse. In run release2's tree the gates' clock pins lay between
+# 186 and 268 ps at SS and their registers between 262 and 339 ps, against a mean of 302 ps. A gate
+# whose registers lie more than the window early gets buffers of its own in front of its clock pin,
+# sized to land them nearest the mean, and one that lies late moves up to the net that drives its tap.
+proc registers_behind {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $cell]} {
+      lappend pins [sta::find_pin [$inst getName]/CLK]
+    } elseif {[regexp {^(BUF|INV)} $cell] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend pins {*}[registers_behind [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc registers_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set total [expr {$total + [slow_value [dict get $arrival clk]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc chain_gate {gate net flavour stages} {
+  set block [ord::get_db_block]
+  set pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  set previous $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "clkbuf_gate_[incr ::gate_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] $name]
+    set output [odb::dbNet_create $block "clknet_gate_$::gate_buffers"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x [expr {$y - ($stage + 1) * [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set previous $output
+  }
+  $pin disconnect
+  $pin connect $previous
+}
+
+proc unchain_gate {gate net} {
+  set pin [$gate findITerm CLK]
+  set current [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  while {$current ne $net} {
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $current
+    set current $input
+  }
+}
+
+set window 20.0
+set ::gate_buffers 0
+set tap_nets [lmap tap $taps { [$tap findITerm Y] getNet }]
+set early {}
+set late {}
+set behind_pins [dict create]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $::held_gates} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ni $tap_nets} {
+    continue
+  }
+  set pins [registers_behind [[$inst findITerm GCLK] getNet]]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  dict set behind_pins $inst $pins
+  set landed [registers_mean $pins]
+  dict set before $inst [list $net $landed]
+  if {$landed < $mean - $window} {
+    lappend early $inst
+  } elseif {$landed > $mean + $window} {
+    lappend late $inst
+  }
+}
+puts [format "cts_post: %d gated branches early and %d late by more than %.0f ps of the mean %.1f ps" \
+  [llength $early] [llength $late] $window $mean]
+
+# One buffer of each threshold voltage is measured in front of every early gate, and each gate then
+# takes the number of stages and the voltage whose delay lands its registers nearest the mean.
+set stage_delay [dict create]
+foreach flavour {SL L R} {
+  foreach gate $early {
+    chain_gate $gate [lindex [dict get $before $gate] 0] $flavour 1
+  }
+  update
+  foreach gate $early {
+    dict set stage_delay $gate $flavour \
+      [expr {[registers_mean [dict get $behind_pins $gate]] - [lindex [dict get $before $gate] 1]}]
+    unchain_gate $gate [lindex [dict get $before $gate] 0]
+  }
+}
+foreach gate $early {
+  lassign [dict get $before $gate] net landed
+  set best [list [expr {abs($landed - $mean)}] SL 0]
+  foreach flavour {SL L R} {
+    for {set stages 1} {$stages <= 3} {incr stages} {
+      set error [expr {abs($landed + $stages * [dict get $stage_delay $gate $flavour] - $mean)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $flavour $stages]
+      }
+    }
+  }
+  if {[lindex $best 2] > 0} {
+    chain_gate $gate $net [lindex $best 1] [lindex $best 2]
+  }
+}
+
+foreach gate $late {
+  set net [lindex [dict get $before $gate] 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  set upper [[$tap findITerm A] getNet]
+  if {$upper ni $tap_nets} {
+    continue
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $upper
+}
+global_connect
+update
+
+# A change that did not bring a gate's registers nearer the mean is undone, and so is a move up the
+# tree that left the gate's clock pin with more than 40 ps of slew on the longer upper net.
+set undone 0
+foreach gate [concat $early $late] {
+  lassign [dict get $before $gate] net landed
+  set now [registers_mean [dict get $behind_pins $gate]]
+  set slew [get_property [sta::find_pin [$gate getName]/CLK] slew_max_rise]
+  if {abs($now - $mean) >= abs($landed - $mean) || ($gate in $late && $slew > 40)} {
+    if {$gate in $early} {
+      unchain_gate $gate $net
+    } else {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
+    }
+    incr undone
+    set now $landed
+  }
+  puts [format "cts_post: gate %s, registers at %.1f ps, before %.1f ps, on %s" [$gate getName] $now $landed \
+    [[[$gate findITerm CLK] getNet] getName]]
+}
+if {$undone > 0} {
+  update
+}
+set placed [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_gate_*]]
+puts "cts_post: $placed gate buffers placed, $undone changes undone"
+
 # CONSTRAINTS ON THE FINISHED TREE
 source $::env(LSQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
