@@ -41,9 +41,11 @@ ci:
 
 # GLOBAL PLACEMENT
 # The first three steps of the placement stage, as the full flow runs them, without the metrics
-# reports, which change nothing in the database.
+# reports and without the routability passes. Those passes only spread cells against congestion, which
+# none of the checks here reads, and on the 166-step core they took 26 rounds.
 $(FLOW_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/place.settings $(FLOW_DIR)/place.inputs
-	$(FLOW_ORFS) SKIP_REPORT_METRICS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_ORFS) SKIP_REPORT_METRICS=1 GPL_ROUTABILITY_DRIVEN=0 \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 early: $(abspath $(PLACED_DB))
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
