@@ -630,9 +630,16 @@ The first full pass (run route6) routed 11,357 um2 of cells on its core of 184.6
 with 122.5 um2 of taps and 1,872.6 um2 of macros is 13,352 um2 and 52.2% of the core's 25,580 um2. At 54%
 the same content needs a core of 24,726 um2, and the 4:3 rectangle on the row and site grid nearest it is
 181.44 x 136.08 um (504 rows), at 54.1%. With the same 2.16 um and 1.62 um margins the die becomes 185.76 x
-139.32 um. This is the outline of the design from here on: the floorplan step takes it as 168 steps
-(``LSQ_CORE_STEPS`` in the flow settings) and still prints its own estimate from synthesis beside it, and
-run route7 was built on it. The run records up to route6 show the larger core.
+139.32 um. The floorplan step took it as 168 steps (``LSQ_CORE_STEPS`` in the flow settings) and still
+prints its own estimate from synthesis beside it. Runs route7 to release1 were built on it, and the run
+records up to route6 show the larger core.
+
+Hold repair later added fewer cells, since the scan chains are ordered by clock leaf and the global router
+weighs wire resistance. Run release1 routed 11,075.6 um2 of cells with 118.0 um2 of taps on the 168-step
+core, which with the macros is 13,066 um2 and 52.92%, outside the 0.5 points that the target allows. At
+54% the same content needs 24,197 um2, and the nearest 4:3 core is 166 steps, 179.28 x 134.46 um, at
+54.2%. With the same margins the die becomes 183.60 x 137.70 um (25,281.7 um2). This is the outline of
+the design from run release2 on.
 
 Placement
 ~~~~~~~~~
@@ -721,6 +728,15 @@ delay buffer with 18 loads, which put the MBIST engine's port registers 68 ps be
 and its 73 ps enable setup time set the worst setup path. Sink clusters are kept within 30 um, since
 leaf nets of 75 um of wire a sink behind the load ports' gates broke the 60 ps clock slew limit.
 
+The builder places these gates by a coarse estimate of the delay behind them. In run release2 their
+registers lay between 262 and 339 ps at SS around a mean of 302 ps, before routing, against the 80 ps
+skew limit. After the tree, a gate whose registers lie more than 20 ps early therefore gets one to three
+buffers of its own ahead of its clock pin, with the count and threshold voltage that land them nearest
+the mean by measurement. A gate whose registers lie more than 20 ps late moves up to the net that drives
+its leaf buffer, unless its clock pin would then see more than 40 ps of slew. A register that the builder
+leaves on a net of the upper tree, beside the leaf buffers (one in run release1, with 118 ps of clock
+slew at TT), moves to the nearest leaf buffer's net.
+
 The global router keeps a net on the clock layers only if it drives no register, so leaf nets take the
 signal layers. Over the register files M6 is the only horizontal layer open to the clock, while the
 router's first stage weighs a route by the free tracks of all layers together. In run route9 it therefore
@@ -740,7 +756,7 @@ Power grid
 
 Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 followpin rails, M5, M6
 and M7 straps, and wide M8 and M9 straps, fed from bumps on a 50 um pitch in a VDD and VSS checkerboard. The
-bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 185.76 x 139.32 um die
+bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 183.60 x 137.70 um die
 and puts a pad of each rail over the macro array and over the CAMs. Each pad feeds the M9 straps of its net
 that pass under it. The peak current lands under the CAMs and macros, where routing is densest, so the
 strap widths there are chosen from the drop map and the track budget together.

@@ -124,7 +124,18 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 76,446 cells
      - 11,076
      - 181.44 x 136.08
+   * - release2
+     - as release1; 166-step outline, registers moved off upper tree nets
+     - GDS, threshold-voltage ECO; sign-off stopped by a memory guard
+     - +10.3 (func, SS, flow)
+     - 0.0 (flow)
+     - +4.9 (func, FF, flow)
+     - 0
+     - 0 (router)
+     - 75,857 cells
+     - 11,016
+     - 179.28 x 134.46
 
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst`` and ``release1.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route9.rst``, ``release1.rst`` and ``release2.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
 ``route7_layout.png``, ``route9_layout.png`` and ``release1_layout.png``.
