@@ -57,26 +57,28 @@ neighbouring tracks, over the tracks of the core.
      - Tracks touched by straps
      - Share of track length blocked
    * - M5
-     - 3,780
-     - 472
-     - 9.36%
+     - 3,735
+     - 473
+     - 9.47%
    * - M6
-     - 2,126
-     - 344
-     - 15.92%
+     - 2,101
+     - 331
+     - 15.68%
    * - M7
-     - 2,835
+     - 2,801
      - 225
-     - 7.90%
+     - 7.92%
 
-The figures are from the routed database of run release1 (``make check-grid-tracks``), and equal route7's on
-the same outline, since the grid does not change after the floorplan. On the larger core of run route6 they were 9.40%, 15.87% and 7.68%.
+The figures are from the routed database of run release3 (``make check-grid-tracks``) on the 166-step
+core, and follow from the floorplan alone, since the grid does not change after it. On the 168-step core of
+runs route7 to release1 they were 9.36%, 15.92% and 7.90%, and on the larger core of run route6 9.40%, 15.87%
+and 7.68%.
 
 Bumps
 -----
 
 The bumps are 16 um pads on a 50 um lattice centred on the die, VDD and VSS in a checkerboard, 4 columns by 3
-rows on the 185.76 x 139.32 um die, from 17.88 um and 19.66 um at the south-west. Each pad feeds the M9
+rows on the 183.60 x 137.70 um die, from 16.80 um and 18.85 um at the south-west. Each pad feeds the M9
 straps of its own net that pass under it, at both pad edges and the centre line. ``scripts/bumps.tcl``
 writes these points into ``signoff/lsq_bumps.toml``, which the sign-off configuration includes as its power
 sources, and ``make check-bumps`` checks the pattern. With straps every 6 um, each pad lies over three
@@ -87,15 +89,16 @@ Static drop
 -----------
 
 ``signoff`` computes the static drop of each rail at the power of the ``workload`` run, with each rail fed
-at the points of its pads, against a limit of 2.4% per rail. On run release1 (release 1.0), VDD drops by
-1.73% (12.1 mV, at the write-clock gate of the even address-drain macro) and VSS by 1.72% (12.0 mV), both
-within the limit. On run route9, with the same grid, they were 1.83% (12.8 mV) and 1.73% (12.1 mV), and on
-run route7 1.33% (9.3 mV) and 1.82% (12.8 mV). The worst VDD drop lies at the macro array in the north-east,
+at the points of its pads, against a limit of 2.4% per rail. On run release3 (release 1.1), VDD drops by
+1.48% (10.4 mV, at the clock buffer of the odd address-drain macro's gates) and VSS by 1.36% (9.5 mV), both
+within the limit. On run release1, on the 168-step core with the same grid, they were 1.73% (12.1 mV) and
+1.72% (12.0 mV), on run route9 1.83% (12.8 mV) and 1.73% (12.1 mV), and on run route7 1.33% (9.3 mV) and
+1.82% (12.8 mV). The worst VDD drop lies at the macro array in the north-east,
 where the CAMs, the search and the macros draw their peak current. On run route6, with 1.6 um straps every
 10 um and one VDD strap under each VDD pad, VDD dropped by 3.25% (22.8 mV) and VSS by 2.37%.
 
-.. figure:: ../runs/release1_ir_vdd.png
+.. figure:: ../runs/release3_ir_vdd.png
 
-   Static VDD drop of run release1 at each cell's supply pin, from blue (none) through yellow to red (12.1 mV).
+   Static VDD drop of run release3 at each cell's supply pin, from blue (none) through yellow to red (10.4 mV).
    The macros, which have no pins inside them, are black. Drawn by ``scripts/ir_map.py`` from the sign-off
    run's ``ir/VDD.voltage.csv``.

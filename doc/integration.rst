@@ -7,9 +7,9 @@ registers and the rules that its neighbours keep are given in the interface spec
 floorplan, clocks and budgets in the design specification. We refer to their sections here rather than
 repeat them.
 
-The figures in these notes come from run release1, which is release 1.0, and are kept in the tables,
+The figures in these notes come from run release3, which is release 1.1, and are kept in the tables,
 each row with the step that gave it. Its final database is the flow's routed database after the
-threshold-voltage ECO, which gave 5 cells on hold paths their slower twins and 17 cells on setup paths their
+threshold-voltage ECO, which gave 1 cell on a hold path its slower twin and 31 cells on setup paths their
 SLVT twins and changed no wire, and sign-off's figures come from its full run on that database. The block
 is not signed off, and a row that misses its target says so. Figures that rest on the register files' typical-only Liberty view are estimates.
 
@@ -17,10 +17,10 @@ Outline and pins
 ----------------
 
 The block is placed with its west edge toward the address pipes and its east edge toward the cache.
-Its outline was fixed at RTL freeze (design specification, section Outline). The abstract view obstructs M1
+Its outline is derived in the design specification (section Outline). The abstract view obstructs M1
 to M9 over the whole die, so the top routes nothing across the block and reaches it only at its edge pins.
 
-.. list-table:: Outline, run release1
+.. list-table:: Outline, run release3
    :header-rows: 1
    :widths: 34 40 26
 
@@ -28,10 +28,10 @@ to M9 over the whole die, so the top routes nothing across the block and reaches
      - Value
      - Source
    * - Die
-     - 185.76 x 139.32 um
+     - 183.60 x 137.70 um
      - ``signoff`` placement, full run
    * - Core, utilisation
-     - 181.44 x 136.08 um, 52.92% (54% is the target, a miss)
+     - 179.28 x 134.46 um, 53.92% (54% within 0.5 points is the target)
      - ``signoff`` placement, full run
 
 Each port group has its own edge, as the data flow runs (design specification, section Pins). The order of
@@ -89,12 +89,11 @@ The timing models count their arcs from the edge at the ``clk`` pin (section Tim
 the insertion delay themselves.
 
 The insertion delay is capped at 350 ps (design specification, section Clocks, resets and modes) so that the
-chip can balance the tap against the cache's insertion. On release 1.0 (run release1) the insertion delay
+chip can balance the tap against the cache's insertion. On release 1.1 (run release3) the insertion delay
 and the skew meet their limits with the register-file clock pins included, and every port register lies
-within its window of the mean arrival. Route9's late branch, whose clock net was routed round the
-register-file array, is gone since the global route became resistance-aware.
+within its window of the mean arrival.
 
-.. list-table:: Clock arrival at the block's sinks, run release1, final database, ``func`` mode (ps)
+.. list-table:: Clock arrival at the block's sinks, run release3, final database, ``func`` mode (ps)
    :header-rows: 1
    :widths: 40 16 16 28
 
@@ -103,32 +102,32 @@ register-file array, is gone since the global route became resistance-aware.
      - FF
      - Source
    * - ``clk`` mean arrival at the registers, from which the port budgets count
-     - 306.7
-     - 199.1
+     - 298.7
+     - 194.0
      - ``signoff`` clocks
    * - ``clk`` port registers, largest distance from the mean (limit 55.6)
-     - 32.0
-     - 19.8
+     - 25.5
+     - 19.0
      - ``signoff`` clocks
    * - ``clk`` registers, earliest to latest
-     - 266.2 to 343.6
-     - 172.9 to 234.4
+     - 271.5 to 324.2
+     - 176.0 to 212.9
      - ``make check-clock``
    * - ``clk`` register-file clock pins, earliest to latest
-     - 307.0 to 323.0
-     - 194.3 to 206.3
+     - 295.3 to 318.9
+     - 188.9 to 206.7
      - ``make check-clock``
    * - ``clk`` insertion at the latest sink, a register (limit 350)
-     - 343.6
-     - 234.4
+     - 324.2
+     - 212.9
      - ``make check-clock``
    * - ``clk`` skew over every sink (limit 80)
-     - 77.4
-     - 61.5
+     - 52.7
+     - 36.9
      - ``make check-clock``
    * - ``axi_clk`` registers, earliest to latest (limit 420)
-     - 372.1 to 375.5
-     - 240.0 to 242.8
+     - 344.9 to 346.9
+     - 223.7 to 225.6
      - ``make check-clock``
 
 The block makes ``axi_clk`` itself from ``clk`` and never exports it. The AXI side sees it only through
@@ -231,7 +230,7 @@ instead. At 1.25 times the workload's power, the chip's grid, bumps and package 
 in the last row of the table, per rail, at the block's pads. VDD is the tighter rail. The share follows the
 block's drop of each run and is taken again from the run that the chip integrates.
 
-.. list-table:: Power and static drop, run release1
+.. list-table:: Power and static drop, run release3
    :header-rows: 1
    :widths: 34 40 26
 
@@ -239,20 +238,20 @@ block's drop of each run and is taken again from the run that the chip integrate
      - Value
      - Source
    * - Power of the peak workload (``workload`` run, TT, 0.70 V)
-     - 47.1 mW, of which 17.2 mW the register files, 7.2 mW the clock network and 1.2 mW leakage
+     - 46.8 mW, of which 17.2 mW the register files, 7.0 mW the clock network and 1.2 mW leakage
      - ``signoff`` power, full run
    * - Bump pads and feed points
-     - 12 pads, 54 VDD and 54 VSS points on M9, farthest point of the die 69.9 um (VDD) and 70.7 um
+     - 12 pads, 54 VDD and 54 VSS points on M9, farthest point of the die 68.8 um (VDD) and 69.4 um
        (VSS) from its pads
      - ``make check-bumps``, final database
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 1.73% (12.1 mV), VSS 1.72% (12.0 mV)
+     - VDD 1.48% (10.4 mV), VSS 1.36% (9.5 mV)
      - ``signoff`` ir, full run
    * - Static drop at 1.25 times that power (limit 3%)
-     - VDD 2.16% (15.1 mV), VSS 2.14% (15.0 mV)
+     - VDD 1.85% (13.0 mV), VSS 1.70% (11.9 mV)
      - The row above times 1.25
    * - Share of the 3% (21.0 mV) left for the chip's grid, bumps and package
-     - VDD 0.84% (5.9 mV), VSS 0.86% (6.0 mV)
+     - VDD 1.15% (8.0 mV), VSS 1.30% (9.1 mV)
      - 3% less the row above
 
 Test access
@@ -320,7 +319,7 @@ netlist written from the final database in Icarus, with the kit's cell models an
 output, and check function only. Timing in the ``shift`` mode is sign-off's. No test patterns have been
 generated for the block, and only the shift path of the chains has been simulated.
 
-.. list-table:: Test results, run release1
+.. list-table:: Test results, run release3
    :header-rows: 1
    :widths: 28 46 26
 
@@ -339,7 +338,7 @@ generated for the block, and only the shift path of the chains has been simulate
        eight register files over all 64 rows
      - ``make mbist-netlist``, final netlist
    * - ``shift`` mode timing
-     - Setup +675.0 ps at SS. Hold +25.2 ps at SS, +12.3 ps at TT and +5.3 ps at FF
+     - Setup +755.0 ps at SS. Hold +29.1 ps at SS, +17.8 ps at TT and +4.3 ps at FF
      - ``signoff`` slack, full run
 
 Views
@@ -381,7 +380,7 @@ The constraint files keep the driving cell and the 5 fF loads of the interface s
 extraction rules hold a single process model, so there is one SPEF, and both timing models are written
 from it. Only the cells' Liberty differs between the corners.
 
-The views were written by ``make views`` from run release1's final database after the threshold-voltage
+The views were written by ``make views`` from run release3's final database after the threshold-voltage
 ECO, with its own extraction.
 
 Timing models
@@ -417,7 +416,7 @@ model's error cannot take up the margin that the uncertainty keeps at the top. T
 the other corner (the SS model at FF is off by up to 247 ps) and on the earlier models, which have no AXI
 arcs.
 
-On run release1's final database after the threshold-voltage ECO, the check fails at both corners, with
+On run release3's final database after the threshold-voltage ECO, the check fails at both corners, with
 58 findings. The table gives, for each group and corner, the flat block and the model at the group's
 tightest port in the flat block, their difference (model minus flat) and the largest difference at any
 port of the group, in ps. A later setup requirement, an earlier hold requirement, a later earliest
@@ -426,60 +425,60 @@ clock-to-output or an earlier latest clock-to-output makes the model optimistic.
 ===========  =========================  =======  ========  =======  ==========  =======  ========  =======  ==========
 Ports        Figure                     SS flat  SS model  SS diff  SS largest  FF flat  FF model  FF diff  FF largest
 ===========  =========================  =======  ========  =======  ==========  =======  ========  =======  ==========
-``ld_*``     setup required             847.9    882.7     +34.8    +35.1       1009.8   1029.7    +19.8    +19.8
-``ld_*``     hold required              244.8    223.6     -21.2    -29.1       173.6    161.8     -11.8    -16.1
-``sta_*``    setup required             787.5    819.5     +32.0    +44.4       974.9    987.5     +12.7    +23.3
-``sta_*``    hold required              254.5    232.2     -22.2    -26.9       174.0    161.3     -12.7    -21.2
-``std_*``    setup required             1036.1   1060.1    +23.9    +40.5       1048.3   1062.1    +13.9    +16.5
-``std_*``    hold required              254.1    230.9     -23.2    -30.3       170.3    158.6     -11.8    -22.8
-``cmt_*``    setup required             1192.3   1214.8    +22.5    +26.3       1186.3   1199.8    +13.4    +14.6
-``cmt_*``    hold required              236.3    214.2     -22.2    -27.4       180.0    166.7     -13.3    -15.3
-``cmt_*``    clock to output, latest    549.3    541.3     -7.9     -7.9        334.5    331.6     -3.0     -3.0
-``cmt_*``    clock to output, earliest  474.6    483.4     +8.8     +8.8        289.2    294.3     +5.1     +5.5
-``flush_*``  setup required             996.9    1032.2    +35.4    +40.0       1072.2   1087.6    +15.4    +20.9
-``flush_*``  hold required              260.0    236.9     -23.0    -27.1       179.9    162.7     -17.2    -17.2
-``rst_n``    setup required             1026.2   1046.8    +20.5    +20.5       1057.0   1068.5    +11.6    +11.6
-``rst_n``    hold required              233.0    211.8     -21.3    -21.3       176.9    162.6     -14.2    -14.2
-``drn_*``    setup required             942.8    975.1     +32.3    +32.3       999.3    1020.2    +21.0    +21.0
-``drn_*``    hold required              247.5    224.0     -23.6    -23.6       176.0    162.4     -13.5    -13.5
-``drn_*``    clock to output, latest    534.8    526.7     -8.0     -9.6        310.4    307.3     -3.1     -4.5
-``drn_*``    clock to output, earliest  369.4    379.6     +10.2    +15.7       225.6    231.8     +6.2     +8.5
-``fwd_*``    clock to output, latest    646.9    638.9     -8.0     -10.3       385.4    382.4     -3.1     -5.0
-``fwd_*``    clock to output, earliest  430.7    437.8     +7.1     +19.4       260.5    265.0     +4.5     +10.8
-``s_axi_*``  setup required             1984.3   1990.4    +6.1     -8.2        2134.1   2136.3    +2.2     -5.8
-``s_axi_*``  hold required              204.8    188.5     -16.3    -16.3       163.0    154.4     -8.6     -8.6
-``s_axi_*``  clock to output, latest    570.9    563.0     -7.9     -10.3       343.9    340.9     -3.0     -4.9
-``s_axi_*``  clock to output, earliest  445.6    457.0     +11.4    +16.6       275.5    282.4     +6.9     +9.1
-``tap_*``    setup required             9966.8   9972.0    +5.3     +7.3        9976.5   9980.0    +3.5     +5.3
-``tap_*``    hold required              27.4     13.7      -13.7    -17.8       26.2     20.3      -5.9     -7.9
-``tap_*``    clock to output, latest    10220.6  10210.3   -10.3    -10.3       10117.0  10112.9   -4.1     -4.1
-``tap_*``    clock to output, earliest  10187.5  10186.2   -1.3     -1.3        10101.4  10101.6   +0.2     +0.2
-``scan_*``   setup required             1170.0   1193.0    +23.0    +24.6       1174.8   1189.0    +14.3    +14.3
-``scan_*``   hold required              233.3    209.9     -23.4    -27.3       174.4    161.4     -12.9    -15.5
-``scan_*``   clock to output, latest    562.3    549.6     -12.8    -12.8       339.5    331.2     -8.4     -9.9
-``scan_*``   clock to output, earliest  384.5    389.6     +5.1     +23.0       240.8    242.1     +1.3     +13.3
+``ld_*``     setup required             864.7    899.6     +34.8    +34.9       1022.9   1042.3    +19.5    +19.5
+``ld_*``     hold required              247.6    226.8     -20.8    -26.8       173.3    161.2     -12.2    -15.5
+``sta_*``    setup required             814.6    849.2     +34.6    +46.9       983.2    997.1     +13.9    +22.5
+``sta_*``    hold required              240.0    227.8     -12.2    -26.7       168.3    155.5     -12.8    -20.1
+``std_*``    setup required             1054.0   1071.9    +17.8    +28.0       1086.8   1098.0    +11.2    +15.4
+``std_*``    hold required              240.8    221.8     -19.0    -29.3       165.7    153.0     -12.7    -23.6
+``cmt_*``    setup required             1176.8   1200.8    +24.0    +34.5       1176.9   1191.4    +14.4    +16.9
+``cmt_*``    hold required              227.6    204.1     -23.6    -27.6       172.4    158.7     -13.7    -15.3
+``cmt_*``    clock to output, latest    579.3    572.1     -7.2     -7.2        343.1    340.4     -2.8     -2.8
+``cmt_*``    clock to output, earliest  504.6    513.5     +8.8     +8.8        300.7    306.0     +5.2     +5.4
+``flush_*``  setup required             1002.2   1031.6    +29.4    +37.2       1052.5   1068.0    +15.5    +21.2
+``flush_*``  hold required              247.6    226.9     -20.7    -27.9       175.3    160.4     -14.9    -16.8
+``rst_n``    setup required             1000.0   1019.4    +19.3    +19.3       1063.3   1072.2    +8.9     +8.9
+``rst_n``    hold required              226.3    203.4     -22.9    -22.9       163.1    146.3     -16.8    -16.8
+``drn_*``    setup required             929.0    952.6     +23.6    +23.6       1002.0   1023.1    +21.2    +21.2
+``drn_*``    hold required              224.1    199.2     -24.8    -24.8       168.1    153.1     -15.0    -15.0
+``drn_*``    clock to output, latest    536.4    529.2     -7.2     -8.8        315.5    311.6     -3.9     -4.0
+``drn_*``    clock to output, earliest  371.1    382.0     +10.9    +17.0       228.6    234.7     +6.1     +10.2
+``fwd_*``    clock to output, latest    628.4    621.2     -7.1     -9.1        361.1    358.3     -2.8     -4.2
+``fwd_*``    clock to output, earliest  418.2    427.2     +9.0     +16.9       258.8    263.8     +5.1     +9.6
+``s_axi_*``  setup required             1992.5   2000.4    +7.9     +7.9        2128.2   2131.5    +3.4     -5.2
+``s_axi_*``  hold required              181.7    164.4     -17.2    -17.2       152.2    143.0     -9.3     -9.3
+``s_axi_*``  clock to output, latest    563.1    556.0     -7.1     -8.7        328.4    325.6     -2.7     -4.1
+``s_axi_*``  clock to output, earliest  422.2    432.9     +10.7    +15.7       264.3    271.1     +6.8     +8.5
+``tap_*``    setup required             9941.5   9946.3    +4.8     +11.6       9963.2   9967.1    +3.9     +6.2
+``tap_*``    hold required              32.4     17.7      -14.7    -17.9       29.7     24.0      -5.7     -7.1
+``tap_*``    clock to output, latest    10240.3  10226.4   -13.9    -13.9       10126.7  10121.4   -5.3     -5.3
+``tap_*``    clock to output, earliest  10203.5  10198.9   -4.6     -4.6        10110.7  10109.7   -1.0     -1.0
+``scan_*``   setup required             1169.7   1195.8    +26.2    +28.3       1173.6   1189.0    +15.4    +15.4
+``scan_*``   hold required              225.5    203.0     -22.5    -26.4       170.0    155.7     -14.3    -15.0
+``scan_*``   clock to output, latest    549.4    541.5     -7.9     -12.5       329.2    325.7     -3.5     -11.2
+``scan_*``   clock to output, earliest  375.6    382.2     +6.7     +12.2       237.6    240.0     +2.3     +7.5
 ===========  =========================  =======  ========  =======  ==========  =======  ========  =======  ==========
 
 With the arrivals that the block's own budgets give, the worst slack at any port is as follows (ps).
 
-=====  ==========================  ==========================  =========================  ==========================
-Check  SS flat                     SS model                    FF flat                    FF model
-=====  ==========================  ==========================  =========================  ==========================
-setup  13.1 (``sta_addr[55]``)     45.1 (``sta_addr[55]``)     231.5 (``drn_ready``)      245.8 (``rst_n``)
-hold   24.1 (``flush_sq_idx[0]``)  47.1 (``flush_sq_idx[0]``)  5.4 (``cmt_st_count[0]``)  18.7 (``cmt_st_count[0]``)
-=====  ==========================  ==========================  =========================  ==========================
+=====  ==========================  =======================  ===========================  ===========================
+Check  SS flat                     SS model                 FF flat                      FF model
+=====  ==========================  =======================  ===========================  ===========================
+setup  49.3 (``sta_addr[58]``)     77.3 (``drn_ready``)     235.5 (``flush_sq_idx[0]``)  250.9 (``flush_sq_idx[0]``)
+hold   29.5 (``flush_sq_idx[1]``)  49.3 (``sta_addr[68]``)  5.6 (``flush_lq_idx[5]``)    19.7 (``ld_lq_idx[17]``)
+=====  ==========================  =======================  ===========================  ===========================
 
-Where the flat block has +24.1 ps of hold at SS and +5.4 ps at FF, which are sign-off's ``func`` figures,
-the models give +47.1 ps and +18.7 ps. The differences have three causes.
+Where the flat block has +29.5 ps of hold at SS and +5.6 ps at FF at its ports, the models give +49.3 ps
+and +19.7 ps. The differences have three causes.
 
 * ``write_timing_model`` sets the derates aside while it writes, so the 5% derates of the constraints are
   missing from the setup and hold arcs, on the clock tree inside the block as well as on the data paths.
   The top's derates act on the clock-to-output arcs but not on the checks. The core's inputs are
-  therefore optimistic by 20 to 44 ps at SS and 12 to 23 ps at FF on release1. On run route7's database, with the
+  therefore optimistic by 12 to 47 ps at SS and 9 to 24 ps at FF on release3. On run route7's database, with the
   derates unset on both sides (``MODEL_COMPARE_DERATES=0``), the tightest port of each input group agreed
   within 5 ps except ``std_*`` setup at SS (+8.1 ps), ``s_axi_*`` setup at SS (-8.5 ps) and ``sta_*`` setup
   at FF (-7.6 ps), and the worst hold at any port agreed within 0.2 ps at both corners. That comparison was
-  not run again on route9.
+  not run again after route7.
 * The setup and hold arcs are single values, written with ideal input edges. Ports whose nets run far
   into the block (``std_data``, up to 27 fF) see the slew of the driver in the flat block but not in the
   model, which moved their requirements by up to 19 ps at SS in either direction on run route7.

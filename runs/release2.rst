@@ -72,4 +72,4 @@ checks`` on the final database.
 signoff`` gives): ``check-slvt`` passes (12.39%), ``check-outline`` passes (53.95%), ``check-clock`` fails
 on the skew at SS, ``check-grid-tracks`` passes (9.47%, 15.68% and 7.92% of the M5, M6 and M7 tracks) and
 ``check-bumps`` passes. ``make xcheck``, ``make scan-shift`` and ``make mbist-netlist`` were not run on this
-database.
+database. Sign-off was not run on it again, since run release3 took its place.

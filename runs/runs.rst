@@ -135,7 +135,18 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 75,857 cells
      - 11,016
      - 179.28 x 134.46
+   * - release3
+     - as release2; gated branches brought to the registers' mean after the tree
+     - GDS, threshold-voltage ECO, full sign-off and record runs
+     - +46.0 (func, SS, sign-off)
+     - 0.0 (sign-off)
+     - +4.3 (func, FF); +4.3 (shift, FF), sign-off
+     - 0
+     - 0 (router and deck)
+     - 75,767 cells
+     - 11,008
+     - 179.28 x 134.46
 
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst``, ``release1.rst`` and ``release2.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
-``route7_layout.png``, ``route9_layout.png`` and ``release1_layout.png``.
+``route9.rst``, ``release1.rst``, ``release2.rst`` and ``release3.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png`` and ``release3_layout.png``.
