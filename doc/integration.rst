@@ -10,8 +10,9 @@ repeat them.
 The figures in these notes come from run release3, which is release 1.1, and are kept in the tables,
 each row with the step that gave it. Its final database is the flow's routed database after the
 threshold-voltage ECO, which gave 1 cell on a hold path its slower twin and 31 cells on setup paths their
-SLVT twins and changed no wire, and sign-off's figures come from its full run on that database. The block
-is not signed off, and a row that misses its target says so. Figures that rest on the register files' typical-only Liberty view are estimates.
+SLVT twins and changed no wire, and sign-off's figures come from its full runs on that database, the last of
+which ended SIGNOFF PASS. The timing models still miss their comparison with the flat block (section Timing
+models), and a row that misses its target says so. Figures that rest on the register files' typical-only Liberty view are estimates.
 
 Outline and pins
 ----------------

@@ -139,6 +139,16 @@ The project's own checks on the final database, run by ``make signoff`` after si
    * - ``make mbist-netlist``
      - pass, March C- on the 8 macros through the TAP, status 006 after 3 polls
 
+Release run
+-----------
+
+``signoff run signoff/lsq.toml --release`` on the same build took 29 min 39 s (``-j 8``) and ended::
+
+    SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record group compared the figures with the ``runs/signoff.csv`` that the record run had written, and
+passed.
+
 Views
 -----
 
@@ -153,5 +163,3 @@ Open, and what was not run
 * The hold margin at FF is 4.3 ps in both modes.
 * The build folder did not start empty: the stages up to placement are run release2's, with the same
   inputs. A ``make signoff`` of this commit from an empty build folder has not been made.
-* ``signoff run --release`` was started on the same build after the record run and had not ended when
-  this record was written.

@@ -15,7 +15,8 @@ Its full `signoff run` on the final database ended `SIGNOFF FAIL lsq (not signed
 clocks, record`. Neither failure was a measured miss: the clocks group passed every item but reported that the
 pending row for the clock slew had nothing left under it, and the record group compared the figures with
 those of release 1.0. With that row removed, `signoff run signoff/lsq.toml --record` on the same database
-ended `SIGNOFF PASS lsq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup is met at SS (+46.0 ps), hold in both modes at every corner (+4.3 ps at FF,
+ended `SIGNOFF PASS lsq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and
+`signoff run --release` after it ended `SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Setup is met at SS (+46.0 ps), hold in both modes at every corner (+4.3 ps at FF,
 the tightest), the clock slew, insertion delay, skew and port-register window meet their limits with the
 register-file pins included, the utilisation is 53.92%, and DRC, LVS, routing, equivalence, gate
 simulation, crossings, power and the static drop pass. `make checks`, `make xcheck`, `make scan-shift` and
@@ -63,7 +64,7 @@ mbist-netlist` and `make model-compare` on the same database.
 | known outputs after reset | no control output unknown | all 12 control outputs known | release3, `make xcheck` |
 | power | reported | 46.8 mW at TT in the `workload` run, 17.2 mW of it the macros | release3, sign-off |
 | timing models | within 5 ps of the flat block | 58 findings, up to 46.9 ps at SS, a miss (the models leave out the 5% derates) | release3, `make model-compare` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, in the `--record` run on the final database; the run inside `make signoff` ended FAIL on the stale pending row and the old record | release3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in the `--record` run (28 groups) and the `--release` run (29 groups) on the final database; the run inside `make signoff` ended FAIL on the stale pending row and the old record | release3 |
 
 ## RTL freeze
 
@@ -77,7 +78,7 @@ failing test, stated in its commit.
 | command | what it does |
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/lsq.toml --only lock,design,bench,coverage,mutants` |
-| `make ci` | what `.ci/run` runs: the test command, beside it the flow through global placement, then `signoff run --early` and the floorplan rules on that database |
+| `make ci` | what `.ci/run` runs: the test command, beside it the flow through global placement (without its routability passes), then `signoff run --early` and the floorplan rules on that database |
 | `make synth floorplan place cts grt route final` | the flow stages, each saving its database under `build/flow/` and timing it in both modes, one corner a session; the tree stage repairs hold again one corner a session |
 | `make swap` | the threshold-voltage ECO on the routed database: slower twins of the same size on the hold paths below a 5 ps margin at FF, then SLVT twins on the setup paths below a 10 ps margin at SS, then the flow's final report and GDS in `build/flow/swap/`, the final database |
 | `make signoff` | the whole flow if needed, the full `signoff run` on the final database, then the project's own checks |
