@@ -69,7 +69,7 @@ neighbouring tracks, over the tracks of the core.
      - 225
      - 7.92%
 
-The figures are from the routed database of run release3 (``make check-grid-tracks``) on the 166-step
+The figures are from the routed database of run release4 (``make check-grid-tracks``) on the 166-step
 core, and follow from the floorplan alone, since the grid does not change after it. On the 168-step core of
 runs route7 to release1 they were 9.36%, 15.92% and 7.90%, and on the larger core of run route6 9.40%, 15.87%
 and 7.68%.
@@ -89,7 +89,7 @@ Static drop
 -----------
 
 ``signoff`` computes the static drop of each rail at the power of the ``workload`` run, with each rail fed
-at the points of its pads, against a limit of 2.4% per rail. On run release3 (release 1.1), VDD drops by
+at the points of its pads, against a limit of 2.4% per rail. On run release4 (release 1.2), VDD drops by
 1.48% (10.4 mV, at the clock buffer of the odd address-drain macro's gates) and VSS by 1.36% (9.5 mV), both
 within the limit. On run release1, on the 168-step core with the same grid, they were 1.73% (12.1 mV) and
 1.72% (12.0 mV), on run route9 1.83% (12.8 mV) and 1.73% (12.1 mV), and on run route7 1.33% (9.3 mV) and
@@ -97,8 +97,8 @@ within the limit. On run release1, on the 168-step core with the same grid, they
 where the CAMs, the search and the macros draw their peak current. On run route6, with 1.6 um straps every
 10 um and one VDD strap under each VDD pad, VDD dropped by 3.25% (22.8 mV) and VSS by 2.37%.
 
-.. figure:: ../runs/release3_ir_vdd.png
+.. figure:: ../runs/release4_ir_vdd.png
 
-   Static VDD drop of run release3 at each cell's supply pin, from blue (none) through yellow to red (10.4 mV).
+   Static VDD drop of run release4 at each cell's supply pin, from blue (none) through yellow to red (10.4 mV).
    The macros, which have no pins inside them, are black. Drawn by ``scripts/ir_map.py`` from the sign-off
    run's ``ir/VDD.voltage.csv``.

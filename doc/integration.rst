@@ -7,8 +7,8 @@ registers and the rules that its neighbours keep are given in the interface spec
 floorplan, clocks and budgets in the design specification. We refer to their sections here rather than
 repeat them.
 
-The figures in these notes come from run release3, which is release 1.1, and are kept in the tables,
-each row with the step that gave it. Its final database is the flow's routed database after the
+The figures in these notes come from run release4, which is release 1.2, built by ``make signoff`` from a
+clean checkout with an empty build folder, and are kept in the tables, each row with the step that gave it. Its final database is the flow's routed database after the
 threshold-voltage ECO, which gave 1 cell on a hold path its slower twin and 31 cells on setup paths their
 SLVT twins and changed no wire, and sign-off's figures come from its full runs on that database, the last of
 which ended SIGNOFF PASS. The timing models still miss their comparison with the flat block (section Timing
@@ -21,7 +21,7 @@ The block is placed with its west edge toward the address pipes and its east edg
 Its outline is derived in the design specification (section Outline). The abstract view obstructs M1
 to M9 over the whole die, so the top routes nothing across the block and reaches it only at its edge pins.
 
-.. list-table:: Outline, run release3
+.. list-table:: Outline, run release4
    :header-rows: 1
    :widths: 34 40 26
 
@@ -90,11 +90,11 @@ The timing models count their arcs from the edge at the ``clk`` pin (section Tim
 the insertion delay themselves.
 
 The insertion delay is capped at 350 ps (design specification, section Clocks, resets and modes) so that the
-chip can balance the tap against the cache's insertion. On release 1.1 (run release3) the insertion delay
+chip can balance the tap against the cache's insertion. On release 1.2 (run release4) the insertion delay
 and the skew meet their limits with the register-file clock pins included, and every port register lies
 within its window of the mean arrival.
 
-.. list-table:: Clock arrival at the block's sinks, run release3, final database, ``func`` mode (ps)
+.. list-table:: Clock arrival at the block's sinks, run release4, final database, ``func`` mode (ps)
    :header-rows: 1
    :widths: 40 16 16 28
 
@@ -231,7 +231,7 @@ instead. At 1.25 times the workload's power, the chip's grid, bumps and package 
 in the last row of the table, per rail, at the block's pads. VDD is the tighter rail. The share follows the
 block's drop of each run and is taken again from the run that the chip integrates.
 
-.. list-table:: Power and static drop, run release3
+.. list-table:: Power and static drop, run release4
    :header-rows: 1
    :widths: 34 40 26
 
@@ -320,7 +320,7 @@ netlist written from the final database in Icarus, with the kit's cell models an
 output, and check function only. Timing in the ``shift`` mode is sign-off's. No test patterns have been
 generated for the block, and only the shift path of the chains has been simulated.
 
-.. list-table:: Test results, run release3
+.. list-table:: Test results, run release4
    :header-rows: 1
    :widths: 28 46 26
 
@@ -381,7 +381,7 @@ The constraint files keep the driving cell and the 5 fF loads of the interface s
 extraction rules hold a single process model, so there is one SPEF, and both timing models are written
 from it. Only the cells' Liberty differs between the corners.
 
-The views were written by ``make views`` from run release3's final database after the threshold-voltage
+The views were written by ``make views`` from run release4's final database after the threshold-voltage
 ECO, with its own extraction.
 
 Timing models
@@ -417,7 +417,7 @@ model's error cannot take up the margin that the uncertainty keeps at the top. T
 the other corner (the SS model at FF is off by up to 247 ps) and on the earlier models, which have no AXI
 arcs.
 
-On run release3's final database after the threshold-voltage ECO, the check fails at both corners, with
+On run release4's final database after the threshold-voltage ECO, the check fails at both corners, with
 58 findings. The table gives, for each group and corner, the flat block and the model at the group's
 tightest port in the flat block, their difference (model minus flat) and the largest difference at any
 port of the group, in ps. A later setup requirement, an earlier hold requirement, a later earliest
@@ -475,17 +475,21 @@ and +19.7 ps. The differences have three causes.
 * ``write_timing_model`` sets the derates aside while it writes, so the 5% derates of the constraints are
   missing from the setup and hold arcs, on the clock tree inside the block as well as on the data paths.
   The top's derates act on the clock-to-output arcs but not on the checks. The core's inputs are
-  therefore optimistic by 12 to 47 ps at SS and 9 to 24 ps at FF on release3. On run route7's database, with the
-  derates unset on both sides (``MODEL_COMPARE_DERATES=0``), the tightest port of each input group agreed
-  within 5 ps except ``std_*`` setup at SS (+8.1 ps), ``s_axi_*`` setup at SS (-8.5 ps) and ``sta_*`` setup
-  at FF (-7.6 ps), and the worst hold at any port agreed within 0.2 ps at both corners. That comparison was
-  not run again after route7.
+  therefore optimistic by 12 to 47 ps at SS and 9 to 24 ps at FF on release4. With the derates unset on
+  both sides (``make model-compare MODEL_COMPARE_DERATES=0``) on the same database, the check still fails,
+  with 36 findings, but the tightest port of each input group agrees within 5 ps except ``s_axi_*`` setup
+  (-9.1 ps) and hold (+6.0 ps) and ``tap_*`` setup (-6.1 ps) and hold (-6.4 ps) at SS and ``sta_*`` setup
+  at FF (-5.4 ps), and the worst hold at any port agrees within 3.7 ps at SS (62.0 ps flat, 65.7 ps model)
+  and 1.0 ps at FF (28.6 ps, 29.6 ps). At single ports the input checks still differ by up to 15.5 ps
+  (``sta_*`` setup at SS) and 12.0 ps (``std_*`` hold at SS), and most of the 36 findings are the
+  clock-to-output arcs (the last item below).
 * The setup and hold arcs are single values, written with ideal input edges. Ports whose nets run far
   into the block (``std_data``, up to 27 fF) see the slew of the driver in the flat block but not in the
   model, which moved their requirements by up to 19 ps at SS in either direction on run route7.
 * The clock-to-output arcs are built from the late delays alone, so the earliest clock-to-output of a
-  model is up to 23 ps later than the flat block's at SS. The latest is 8 to 13 ps earlier, because the
-  load axis of each arc starts from the port's own wire.
+  model is up to 17.0 ps later than the flat block's at SS on release4 (17.9 ps with the derates unset on
+  both sides). The latest is 7 to 14 ps earlier, because the load axis of each arc starts from the port's
+  own wire.
 
 Until the models carry the derates, the top should time hold at the block's ports on the netlist and SPEF
 views rather than on the Liberty models, or keep the difference of the port's group from the table as

@@ -146,7 +146,19 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 75,767 cells
      - 11,008
      - 179.28 x 134.46
+   * - release4
+     - as release3; release 1.2, ``make signoff`` from a clean checkout and an empty build folder
+     - GDS, threshold-voltage ECO, full sign-off and release runs; every database equal to release3's
+     - +46.0 (func, SS, sign-off)
+     - 0.0 (sign-off)
+     - +4.3 (func, FF); +4.3 (shift, FF), sign-off
+     - 0
+     - 0 (router and deck)
+     - 75,767 cells
+     - 11,008
+     - 179.28 x 134.46
 
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst``, ``release1.rst``, ``release2.rst`` and ``release3.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
-``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png`` and ``release3_layout.png``.
+``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst`` and ``release4.rst``, with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png``, ``release3_layout.png`` and
+``release4_layout.png``.

@@ -6,37 +6,34 @@ words, forwards store data to loads, checks memory ordering, and drains two comm
 cache. A counting signature (four partitions of 64 saturating counters) lets most loads skip the search of
 the store queue. Store addresses and data sit in eight 64x64 two-port register-file macros.
 
-![Routed layout of release 1.1 (run release3): the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release3_layout.png)
+![Routed layout of release 1.2 (run release4): the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release4_layout.png)
 
-**Release 1.1, SIGNOFF PASS on its final database.** Release 1.1 is run release3 (`runs/release3.rst`), built from a clean clone of commit
-3b614ff. Its build folder began with run release2's synthesis, floorplan and placement databases, whose
-inputs are the same at both commits, and `make` ran the tree stage, routing, the ECO stages and sign-off.
-Its full `signoff run` on the final database ended `SIGNOFF FAIL lsq (not signed off): 27 passed; failed:
-clocks, record`. Neither failure was a measured miss: the clocks group passed every item but reported that the
-pending row for the clock slew had nothing left under it, and the record group compared the figures with
-those of release 1.0. With that row removed, `signoff run signoff/lsq.toml --record` on the same database
-ended `SIGNOFF PASS lsq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and
-`signoff run --release` after it ended `SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Setup is met at SS (+46.0 ps), hold in both modes at every corner (+4.3 ps at FF,
-the tightest), the clock slew, insertion delay, skew and port-register window meet their limits with the
-register-file pins included, the utilisation is 53.92%, and DRC, LVS, routing, equivalence, gate
-simulation, crossings, power and the static drop pass. `make checks`, `make xcheck`, `make scan-shift` and
-`make mbist-netlist` pass on the same database. Still open, in `signoff/pending` with its figure:
-the timing models against the flat block (`make model-compare`). The specification counts the design as
-signed off when one `make signoff` from a clean checkout ends in `SIGNOFF PASS` with those scripts passing.
-That run has not been made at this commit: release 1.1's own `make signoff` ran on a build folder that held
-run release2's first stages, and its sign-off run ended FAIL on the two items above. Release 1.0 (run release1,
-`runs/release1.rst`) was built by `make signoff` from an empty build folder and ended `SIGNOFF OPEN` on
-one clock pin. The RTL is frozen (section RTL freeze below). The specification and the interface
-specification are in `doc/`, with the design review in `doc/design_review.rst`, the power grid in
-`doc/grid.rst` and the integration notes in `doc/integration.rst`. Sign-off is the installed `signoff`
-command, which the project needs as a tool; only its `SIGNOFF PASS` counts as signed off.
+**Release 1.2 is signed off.** Release 1.2 is run release4 (`runs/release4.rst`): a clean clone of commit
+0b46575 on an empty build folder, where `make signoff` rebuilt the design to GDS with every ECO stage, ran
+the full `signoff run` on the final database and then the project's own scripts, in 4 h 37 min 15 s, and
+exited with status 0. Its full run ended `SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, and `make checks`, `make xcheck`, `make scan-shift` and `make mbist-netlist`
+passed on the same database. `signoff run signoff/lsq.toml --release` on the same build then ended
+`SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (27 min 57 s). This is the specification's definition of signed off. Every database of the run is bit
+for bit that of run release3 (release 1.1, built at commit 3b614ff from run release2's first stages), so the
+figures below are those of both. Setup is met at SS (+46.0 ps), hold in both modes at every corner (+4.3 ps
+at FF, the tightest), the clock slew, insertion delay, skew and port-register window meet their limits
+with the register-file pins included, the utilisation is 53.92%, and DRC, LVS, routing, equivalence, gate
+simulation, crossings, power and the static drop pass. Still open, in `signoff/pending` with its figure:
+the timing models against the flat block (`make model-compare`, 58 findings), which the integration notes
+describe with the margin that a top should keep. The RTL is frozen (section RTL freeze below). The
+specification and the interface specification are in `doc/`, with the design review in
+`doc/design_review.rst`, the power grid in `doc/grid.rst` and the integration notes in
+`doc/integration.rst`. Sign-off is the installed `signoff` command, which the project needs as a tool; only
+its `SIGNOFF PASS` counts as signed off.
 
 ## Targets and measured results
 
-Bench figures come from the runs of `make test`. Layout figures come from run release3, built from commit
-3b614ff: sign-off's figures from its full run on the final database (recorded in `runs/signoff.csv` by the
-`--record` run), and the project's own checks from `make checks`, `make xcheck`, `make scan-shift`, `make
-mbist-netlist` and `make model-compare` on the same database.
+Bench figures come from the runs of `make test`. Layout figures come from run release4, built from commit
+0b46575 by `make signoff` on an empty build folder: sign-off's figures from its full run on the final
+database (its record group matched `runs/signoff.csv`, which run release3's `--record` run wrote), and the
+project's own checks from `make checks`, `make xcheck`, `make scan-shift`, `make mbist-netlist` and `make
+model-compare` on the same database.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -44,27 +41,27 @@ mbist-netlist` and `make model-compare` on the same database.
 | searches | at least 950 per 1000 cycles | 980 | bench `workload` |
 | forwarding latency | at most 7 cycles | 7 | bench `latency` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 | `make test` |
-| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +46.0 ps (func, SS); shift +755.0 ps | release3, sign-off |
-| hold | clean at every corner | func +29.5 ps SS, +17.7 ps TT, +4.3 ps FF; shift +29.1 ps SS, +17.8 ps TT, +4.3 ps FF | release3, sign-off |
-| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner | release3, sign-off |
-| clock slew | 60 ps | 39.4 ps at TT, the worst of 10,731 clock pins | release3, sign-off |
-| port registers near the mean clock arrival | within 55.6 ps | 25.5 ps at SS, 21.1 ps at TT, 19.0 ps at FF | release3, sign-off |
-| skew | at most 80 ps | 52.7 ps at SS, 36.9 ps at FF, register-file clock pins included | release3, `make check-clock` |
-| insertion delay | 350 ps, 420 ps through the divider | 324.2 ps (`clk`), 346.9 ps (`axi_clk`) at SS | release3, `make check-clock` |
-| static IR drop | 2.4% per rail | VDD 1.48%, VSS 1.36% | release3, sign-off |
-| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release3, sign-off |
-| cells | about 50,000 (the plan's estimate) | 75,767 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release3 |
-| utilisation | 54%, 4:3 outline | 53.92% on 179.28 x 134.46 um; die 183.60 x 137.70 um | release3, `make check-outline` |
-| die area | at most 25,900 um2 | 25,281.7 um2 | release3, sign-off |
-| SLVT share | at most 35% of cells | 12.48% | release3, `make check-slvt` |
-| grid track share | at most 20% of each of M5 to M7 | 9.47%, 15.68%, 7.92% | release3, `make check-grid-tracks` |
-| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release3, `make check-bumps` |
-| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 4096 bits shifted through | release3 final netlist, `make scan-shift` |
-| memory test | March C- on all eight macros through the TAP | status 006, no failure | release3 final netlist, `make mbist-netlist` |
-| known outputs after reset | no control output unknown | all 12 control outputs known | release3, `make xcheck` |
-| power | reported | 46.8 mW at TT in the `workload` run, 17.2 mW of it the macros | release3, sign-off |
-| timing models | within 5 ps of the flat block | 58 findings, up to 46.9 ps at SS, a miss (the models leave out the 5% derates) | release3, `make model-compare` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in the `--record` run (28 groups) and the `--release` run (29 groups) on the final database; the run inside `make signoff` ended FAIL on the stale pending row and the old record | release3 |
+| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +46.0 ps (func, SS); shift +755.0 ps | release4, sign-off |
+| hold | clean at every corner | func +29.5 ps SS, +17.7 ps TT, +4.3 ps FF; shift +29.1 ps SS, +17.8 ps TT, +4.3 ps FF | release4, sign-off |
+| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner | release4, sign-off |
+| clock slew | 60 ps | 39.4 ps at TT, the worst of 10,731 clock pins | release4, sign-off |
+| port registers near the mean clock arrival | within 55.6 ps | 25.5 ps at SS, 21.1 ps at TT, 19.0 ps at FF | release4, sign-off |
+| skew | at most 80 ps | 52.7 ps at SS, 36.9 ps at FF, register-file clock pins included | release4, `make check-clock` |
+| insertion delay | 350 ps, 420 ps through the divider | 324.2 ps (`clk`), 346.9 ps (`axi_clk`) at SS | release4, `make check-clock` |
+| static IR drop | 2.4% per rail | VDD 1.48%, VSS 1.36% | release4, sign-off |
+| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release4, sign-off |
+| cells | about 50,000 (the plan's estimate) | 75,767 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release4 |
+| utilisation | 54%, 4:3 outline | 53.92% on 179.28 x 134.46 um; die 183.60 x 137.70 um | release4, `make check-outline` |
+| die area | at most 25,900 um2 | 25,281.7 um2 | release4, sign-off |
+| SLVT share | at most 35% of cells | 12.48% | release4, `make check-slvt` |
+| grid track share | at most 20% of each of M5 to M7 | 9.47%, 15.68%, 7.92% | release4, `make check-grid-tracks` |
+| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release4, `make check-bumps` |
+| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 4096 bits shifted through | release4 final netlist, `make scan-shift` |
+| memory test | March C- on all eight macros through the TAP | status 006, no failure | release4 final netlist, `make mbist-netlist` |
+| known outputs after reset | no control output unknown | all 12 control outputs known | release4, `make xcheck` |
+| power | reported | 46.8 mW at TT in the `workload` run, 17.2 mW of it the macros | release4, sign-off |
+| timing models | within 5 ps of the flat block | 58 findings, up to 46.9 ps at SS, a miss (the models leave out the 5% derates); 36 findings with the derates unset on both sides | release4, `make model-compare` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in the full run inside `make signoff` from an empty build folder (29 groups) and SIGNOFF PASS in the `--release` run on the same build (29 groups) | release4 |
 
 ## RTL freeze
 
