@@ -96,7 +96,8 @@ ce3194b it passed in 27 min 49 s beside the release run. On the 166-step core th
 global placement ran 26 rounds, so CI's global placement leaves them out: at commit 62f1793, with them, CI
 passed in 32 min 14 s (global placement 14 min 16 s), and at commit 3b614ff, without them, in 30 min 30 s
 (global placement 9 min 30 s), both beside flow runs on the same machine. At commit 5e5a684 it passed in
-22 min 21 s on the otherwise idle machine (global placement 6 min 54 s).
+22 min 21 s on the otherwise idle machine (global placement 6 min 54 s), and at commit 47a1f0e in 20 min
+47 s.
 
 Tools: the installed `signoff` command (version 1.6d) is the project's sign-off and is needed for `make test`;
 Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7
