@@ -53,7 +53,8 @@ $(eval $(call flow-inputs,cts,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
   flow/scripts/stage_timing.tcl))
 $(eval $(call flow-inputs,grt,flow/scripts/grt_pre.tcl))
 $(eval $(call flow-inputs,final,flow/scripts/final_pre.tcl flow/scripts/picture.tcl))
-$(eval $(call flow-inputs,swap,flow/scripts/eco_hold_swap.tcl flow/scripts/eco_swap.tcl))
+$(eval $(call flow-inputs,swap,flow/scripts/eco_hold_swap.tcl flow/scripts/eco_swap.tcl \
+  flow/scripts/eco_power.tcl flow/flow.mk))
 
 .PHONY: synth floorplan place
 synth: $(FLOW_DIR)/1_synth.odb
@@ -176,11 +177,22 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # change no wire. Hold comes first, at the fast corner with the func constraints: cells on the paths
 # below a 5 ps margin get the next slower twin (flow/scripts/eco_hold_swap.tcl). Setup follows at the
 # slow corner: cells on the paths below a 10 ps margin get the SLVT twin, except those that the hold
-# step slowed (flow/scripts/eco_swap.tcl). The flow's own final steps then extract, report and stream
-# the result in a folder of its own, and every later step (sign-off, checks, views) reads that database.
+# step slowed (flow/scripts/eco_swap.tcl). Power recovery comes last (flow/scripts/eco_power.tcl):
+# registers, data cells and early clock-tree leaf buffers take their RVT twins wherever setup keeps
+# 25 ps at the slow corner, no register of a clock arrives after that clock's latest register before the
+# step, and hold keeps 5 ps at the fast corner; the swap, a fresh setup session and a hold session
+# run one corner each. The flow's own final steps then extract, report and stream the result in a
+# folder of its own, and every later step (sign-off, checks, views) reads that database.
 SWAP_DIR := $(FLOW_DIR)/swap
 SWAP_SETUP_MARGIN := 10
 SWAP_HOLD_MARGIN := 5
+SWAP_POWER_SETUP_MARGIN := 25
+SWAP_POWER_CLOCK_GUARD := 15
+SWAP_POWER_HOLD_MARGIN := 5
+SWAP_ECO = ECO_LIBS="$$($(FLOW_ORFS) print-$(2)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
+  ECO_IN=$(3) ECO_OUT=$(4) ECO_SPEF=$(FLOW_DIR)/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(5) openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/$(1).tcl > $(SWAP_DIR)/logs/$(6).log 2>&1 \
+  || { tail -n 20 $(SWAP_DIR)/logs/$(6).log; exit 1; }
 
 .PHONY: swap
 .PRECIOUS: $(SWAP_DIR)/6_final.odb
@@ -196,7 +208,7 @@ $(SWAP_DIR)/5_hold.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/swap.inputs
 	  || { tail -n 20 $(SWAP_DIR)/logs/eco_hold_swap.log; exit 1; }
 	grep '^eco_hold_swap:' $(SWAP_DIR)/logs/eco_hold_swap.log | grep -v ' swapped '
 
-$(SWAP_DIR)/6_1_fill.odb: $(SWAP_DIR)/5_hold.odb $(FLOW_DIR)/swap.inputs
+$(SWAP_DIR)/5_setup.odb: $(SWAP_DIR)/5_hold.odb $(FLOW_DIR)/swap.inputs
 	ECO_LIBS="$$($(FLOW_ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" ECO_CORNER=slow \
 	  ECO_IN=$< ECO_OUT=$@ ECO_KEEP=$(SWAP_DIR)/5_hold.keep ECO_SPEF=$(FLOW_DIR)/6_final.spef \
 	  ECO_SDC=flow/constraints/lsq_flow.sdc ECO_SETUP_MARGIN=$(SWAP_SETUP_MARGIN) \
@@ -204,6 +216,22 @@ $(SWAP_DIR)/6_1_fill.odb: $(SWAP_DIR)/5_hold.odb $(FLOW_DIR)/swap.inputs
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/eco_swap.tcl > $(SWAP_DIR)/logs/eco_swap.log 2>&1 \
 	  || { tail -n 20 $(SWAP_DIR)/logs/eco_swap.log; exit 1; }
 	grep '^eco_swap:' $(SWAP_DIR)/logs/eco_swap.log | grep -v ' swapped '
+
+POWER_ECO_ENV = ECO_LIST=$(SWAP_DIR)/5_power.list ECO_SDC=flow/constraints/lsq_flow.sdc \
+  ECO_SETUP_MARGIN=$(SWAP_POWER_SETUP_MARGIN) ECO_CLOCK_GUARD=$(SWAP_POWER_CLOCK_GUARD) \
+  ECO_HOLD_MARGIN=$(SWAP_POWER_HOLD_MARGIN)
+
+$(SWAP_DIR)/5_power_swap.odb: $(SWAP_DIR)/5_setup.odb $(FLOW_DIR)/swap.inputs
+	$(call SWAP_ECO,eco_power,SLOW,$<,$@,$(POWER_ECO_ENV) ECO_CORNER=slow ECO_STEP=swap,eco_power_swap)
+	grep '^eco_power:' $(SWAP_DIR)/logs/eco_power_swap.log
+
+$(SWAP_DIR)/5_power_setup.odb: $(SWAP_DIR)/5_power_swap.odb $(FLOW_DIR)/swap.inputs
+	$(call SWAP_ECO,eco_power,SLOW,$<,$@,$(POWER_ECO_ENV) ECO_CORNER=slow ECO_STEP=setup,eco_power_setup)
+	grep '^eco_power:' $(SWAP_DIR)/logs/eco_power_setup.log
+
+$(SWAP_DIR)/6_1_fill.odb: $(SWAP_DIR)/5_power_setup.odb $(FLOW_DIR)/swap.inputs
+	$(call SWAP_ECO,eco_power,FAST,$<,$@,$(POWER_ECO_ENV) ECO_CORNER=fast ECO_STEP=hold,eco_power_hold)
+	grep '^eco_power:' $(SWAP_DIR)/logs/eco_power_hold.log
 	cp $(FLOW_DIR)/6_1_fill.sdc $(SWAP_DIR)/6_1_fill.sdc
 	cp $(FLOW_DIR)/6_final.sdc $(SWAP_DIR)/6_final.sdc
 

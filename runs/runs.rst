@@ -182,7 +182,19 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 11,008
      - 179.28 x 134.46
 
+   * - power2
+     - as release6; the power-recovery step of the threshold-voltage ECO, rerun on release6's routed databases
+     - threshold-voltage ECO, full sign-off (``--record``) and ``make checks``; power 28.12 mW without the register files (release6 29.55)
+     - +27.6 (func, SS, sign-off)
+     - 0.0 (sign-off)
+     - +8.5 (func, FF), sign-off
+     - 0
+     - 0 (router and deck)
+     - 75,767 cells
+     - 11,008
+     - 179.28 x 134.46
+
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, and ``power1.rst`` (tree-stage trials for release 1.4, not routed), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed) and ``power2.rst`` (power recovery by threshold-voltage twins), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
 ``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png``, ``release3_layout.png`` and
 ``release4_layout.png``.

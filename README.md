@@ -23,17 +23,22 @@ The timing models are now written from the flat block's own timing over a grid o
 (integration notes, section Timing models). `make model-compare` passes at SS and at FF: at the interface
 specification's driver and load every port figure agrees with the flat block within 0.05 ps, and at another
 driver and load (BUFx3, 10 fF) within 1.4 ps. `make model-compare-fault` shows the check failing on a model
-with one hold arc moved 10 ps. Nothing is left in `signoff/pending`. The RTL is frozen (section RTL freeze
+with one hold arc moved 10 ps. Release 1.3 left nothing in `signoff/pending`. The RTL is frozen (section RTL freeze
 below). The specification and the interface specification are in `doc/`, with the design review in
 `doc/design_review.rst`, the power grid in `doc/grid.rst` and the integration notes in
 `doc/integration.rst`. Sign-off is the installed `signoff` command, which the project needs as a tool; only
 its `SIGNOFF PASS` counts as signed off.
 
-Release 1.4 is to take power and cells out of the block without losing a target or margin. So far only
-tree-stage trials have run (`runs/power1.rst`): no dummy loads, smaller leaf buffers, one-leaf gated
-branches and HB delay cells on the scan inputs would save an estimated 1.8 mW of clock power and halve the
-hold cells, but the fewer cells would leave the core at 52.2% against the 54% utilisation target unless the
-outline shrinks.
+Release 1.4 is to take power and cells out of the block without losing a target or margin. Run power1
+(`runs/power1.rst`) tried changes to the clock tree and the hold repair at the tree stage, and found that
+the fewer cells would leave the core at 52.2% against the 54% utilisation target unless the outline shrinks,
+which the limits forbid. Run power2 (`runs/power2.rst`) adds a power-recovery step to the
+threshold-voltage ECO, which gives registers, data cells and early clock-tree leaves with timing to spare
+their RVT or LVT twins and changes no wire and no cell area: the standard cells' power at TT in the
+`workload` run falls from 29.55 mW to 28.12 mW, with setup +27.6 ps at SS and hold +8.5 ps at FF, and its
+full sign-off run ends `SIGNOFF PASS`. The power target of 26.6 mW, the cell target of 71,000 and the
+hold-buffer target of 2,464 are not met and stand in `signoff/pending` with their best figures and what
+limits them.
 
 ## Targets and measured results
 
@@ -85,7 +90,7 @@ failing test, stated in its commit.
 | `make test` | the test command: `signoff run signoff/lsq.toml --only lock,design,bench,coverage,mutants` |
 | `make ci` | what `.ci/run` runs: the test command, beside it the flow through global placement (without its routability passes), then `signoff run --early` and the floorplan rules on that database |
 | `make synth floorplan place cts grt route final` | the flow stages, each saving its database under `build/flow/` and timing it in both modes, one corner a session; the tree stage repairs hold again one corner a session |
-| `make swap` | the threshold-voltage ECO on the routed database: slower twins of the same size on the hold paths below a 5 ps margin at FF, then SLVT twins on the setup paths below a 10 ps margin at SS, then the flow's final report and GDS in `build/flow/swap/`, the final database |
+| `make swap` | the threshold-voltage ECO on the routed database: slower twins of the same size on the hold paths below a 5 ps margin at FF, then SLVT twins on the setup paths below a 10 ps margin at SS, then RVT or LVT twins for power wherever setup keeps 25 ps at SS, no register arrives after its clock's latest and hold keeps 5 ps at FF, then the flow's final report and GDS in `build/flow/swap/`, the final database |
 | `make signoff` | the whole flow if needed, the full `signoff run` on the final database, then the project's own checks |
 | `make checks` | SLVT share, outline, clock insertion and skew, grid track share and bump pattern (`CHECK_DB`, default the final database) |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty timing models per corner written from the flat block's own timing, netlists, SPEF and SDC per mode |
