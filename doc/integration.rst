@@ -7,14 +7,15 @@ registers and the rules that its neighbours keep are given in the interface spec
 floorplan, clocks and budgets in the design specification. We refer to their sections here rather than
 repeat them.
 
-The figures in these notes come from run release4, which is release 1.2, built by ``make signoff`` from a
-clean checkout with an empty build folder, and are kept in the tables, each row with the step that gave it.
-Runs release5 and release6 rebuilt the same databases from empty build folders on another machine and
-gave the same sign-off figures and results of the project's checks. Run release6 is release 1.3, and the
-timing models and their comparison come from runs release5 and release6, which agree. The final database is the flow's routed database after the threshold-voltage ECO, which gave 1 cell on
-a hold path its slower twin and 31 cells on setup paths their SLVT twins and changed no wire, and sign-off's
-figures come from its full runs on that database, which ended SIGNOFF PASS. Figures that rest on the
-register files' typical-only Liberty view are estimates.
+The figures in these notes come from run release7, which is release 1.4, built by ``make signoff`` from a
+clean checkout with an empty build folder and an empty ``HOME``, and are kept in the tables, each row with
+the step that gave it. Run power2 had built the same final database from release 1.3's routed database.
+Release 1.4 keeps release 1.2's and 1.3's routed database (runs release4 to release6) and changes only the
+threshold-voltage ECO on it: 1 cell on a hold path takes its slower twin, 31 cells on setup paths their
+SLVT twins, and then, for power, 13,018 data cells, 8,945 registers and 744 clock-tree leaf buffers with
+timing to spare their RVT or LVT twins. No wire and no cell outline changes. Sign-off's figures come from
+its full runs on that database, which ended SIGNOFF PASS. Figures that rest on the register files'
+typical-only Liberty view are estimates.
 
 Outline and pins
 ----------------
@@ -23,7 +24,7 @@ The block is placed with its west edge toward the address pipes and its east edg
 Its outline is derived in the design specification (section Outline). The abstract view obstructs M1
 to M9 over the whole die, so the top routes nothing across the block and reaches it only at its edge pins.
 
-.. list-table:: Outline, run release4
+.. list-table:: Outline, run release7
    :header-rows: 1
    :widths: 34 40 26
 
@@ -92,11 +93,12 @@ The timing models count their arcs from the edge at the ``clk`` pin (section Tim
 the insertion delay themselves.
 
 The insertion delay is capped at 350 ps (design specification, section Clocks, resets and modes) so that the
-chip can balance the tap against the cache's insertion. On release 1.2 (run release4) the insertion delay
+chip can balance the tap against the cache's insertion. On release 1.4 (run release7) the insertion delay
 and the skew meet their limits with the register-file clock pins included, and every port register lies
-within its window of the mean arrival.
+within its window of the mean arrival. Release 1.4 slowed some early leaf buffers of the tree for
+power, and no register arrives later than in release 1.2.
 
-.. list-table:: Clock arrival at the block's sinks, run release4, final database, ``func`` mode (ps)
+.. list-table:: Clock arrival at the block's sinks, run release7, final database, ``func`` mode (ps)
    :header-rows: 1
    :widths: 40 16 16 28
 
@@ -105,50 +107,50 @@ within its window of the mean arrival.
      - FF
      - Source
    * - ``clk`` mean arrival at the registers, from which the port budgets count
-     - 298.7
-     - 194.0
+     - 305.8
+     - 196.4
      - ``signoff`` clocks
    * - ``clk`` port registers, largest distance from the mean (limit 55.6)
-     - 25.5
-     - 19.0
+     - 27.1
+     - 16.2
      - ``signoff`` clocks
    * - ``clk`` registers, earliest to latest
-     - 271.5 to 324.2
-     - 176.0 to 212.9
+     - 271.3 to 323.9
+     - 176.7 to 212.6
      - ``make check-clock``
    * - ``clk`` register-file clock pins, earliest to latest
-     - 295.3 to 318.9
-     - 188.9 to 206.7
+     - 295.1 to 318.9
+     - 188.7 to 206.7
      - ``make check-clock``
    * - ``clk`` insertion at the latest sink, a register (limit 350)
-     - 324.2
-     - 212.9
+     - 323.9
+     - 212.6
      - ``make check-clock``
    * - ``clk`` skew over every sink (limit 80)
-     - 52.7
-     - 36.9
+     - 52.6
+     - 35.9
      - ``make check-clock``
    * - ``axi_clk`` registers, earliest to latest (limit 420)
-     - 344.9 to 346.9
-     - 223.7 to 225.6
+     - 344.8 to 346.8
+     - 223.6 to 225.5
      - ``make check-clock``
 
 Two skew figures are reported, and they span different sinks. ``make check-clock`` takes each clock alone,
 at SS and at FF, over its registers and, for ``clk``, the register files' clock pins too, and holds each to
-the specification's 80 ps limit: 52.7 ps at SS and 36.9 ps at FF for ``clk``, 2.0 ps at both corners for
-``axi_clk``. Sign-off's ``clock_skew_ns`` reads 75.4 ps on release4 and release5. It equals, to 0.1 ps, the distance
-from the earliest ``clk`` register (271.5 ps) to the latest ``axi_clk`` register (346.9 ps) at SS, which
+the specification's 80 ps limit: 52.6 ps at SS and 35.9 ps at FF for ``clk``, 1.9 ps at both corners for
+``axi_clk``. Sign-off's ``clock_skew_ns`` reads 75.5 ps on release 1.4. It equals, to 0.1 ps, the distance
+from the earliest ``clk`` register (271.3 ps) to the latest ``axi_clk`` register (346.8 ps) at SS, which
 ``make check-clock`` lists, so it spans the registers of both clocks together, so it counts the extra insertion of the divider's gate on the ``axi_clk`` branch, and
 it leaves out the register-file pins. The 80 ps limit is held to the figures of ``make check-clock``. Every
 path between the two clocks is timed with the real arrival at both ends, so the distance between the two
 branches is no margin that the top must keep.
 
-The tightest hold margin in the block is 4.3 ps at FF in both modes, on top of the 10 ps hold uncertainty.
-In both it lies on the path from ``u_load_cam.g_check[0].hash_q[16]`` to
-``u_signature.g_part[2].g_group[0].group_counter[0][19]`` (sign-off's hold reports at FF, run release5), and
-neither end is a port. The timing models hold only the ports' arcs, so they neither carry
-this path nor change its margin. At the ports the worst hold at FF is 5.6 ps (``flush_lq_idx[5]``, with the
-budgets' minimum input delay of 0), the same in the flat block and in the model (section Timing models).
+The tightest hold margin in the block is 8.5 ps at FF in both modes, on top of the 10 ps hold uncertainty.
+In both it lies on the path from the port ``scan_in[11]`` to the scan input of
+``g_store_input[0].data[37]`` (sign-off's hold reports at FF, run release7), with the budgets' minimum input
+delay of 0. The power step of the ECO slowed registers and cells, so the internal path of release 1.2's
+4.3 ps margin now holds more. The timing models carry this port's arc with the same figure
+(section Timing models).
 
 The block makes ``axi_clk`` itself from ``clk`` and never exports it. The AXI side sees it only through
 ``s_axi_phase`` (section AXI phase). ``tap_tck`` is asynchronous to ``clk``. In the ``shift`` mode ``clk``
@@ -250,7 +252,7 @@ instead. At 1.25 times the workload's power, the chip's grid, bumps and package 
 in the last row of the table, per rail, at the block's pads. VDD is the tighter rail. The share follows the
 block's drop of each run and is taken again from the run that the chip integrates.
 
-.. list-table:: Power and static drop, run release4
+.. list-table:: Power and static drop, run release7
    :header-rows: 1
    :widths: 34 40 26
 
@@ -258,20 +260,21 @@ block's drop of each run and is taken again from the run that the chip integrate
      - Value
      - Source
    * - Power of the peak workload (``workload`` run, TT, 0.70 V)
-     - 46.8 mW, of which 17.2 mW the register files, 7.0 mW the clock network and 1.2 mW leakage
+     - 45.3 mW, of which 17.2 mW the register files, 6.3 mW the clock network and 1.1 mW leakage
+       (release 1.2: 46.8 mW, 7.0 mW in the clock network)
      - ``signoff`` power, full run
    * - Bump pads and feed points
      - 12 pads, 54 VDD and 54 VSS points on M9, farthest point of the die 68.8 um (VDD) and 69.4 um
        (VSS) from its pads
      - ``make check-bumps``, final database
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 1.48% (10.4 mV), VSS 1.36% (9.5 mV)
+     - VDD 1.47% (10.3 mV), VSS 1.33% (9.3 mV)
      - ``signoff`` ir, full run
    * - Static drop at 1.25 times that power (limit 3%)
-     - VDD 1.85% (13.0 mV), VSS 1.70% (11.9 mV)
+     - VDD 1.84% (12.9 mV), VSS 1.67% (11.7 mV)
      - The row above times 1.25
    * - Share of the 3% (21.0 mV) left for the chip's grid, bumps and package
-     - VDD 1.15% (8.0 mV), VSS 1.30% (9.1 mV)
+     - VDD 1.16% (8.1 mV), VSS 1.33% (9.3 mV)
      - 3% less the row above
 
 Test access
@@ -339,7 +342,7 @@ netlist written from the final database in Icarus, with the kit's cell models an
 output, and check function only. Timing in the ``shift`` mode is sign-off's. No test patterns have been
 generated for the block, and only the shift path of the chains has been simulated.
 
-.. list-table:: Test results, run release4
+.. list-table:: Test results, run release7
    :header-rows: 1
    :widths: 28 46 26
 
@@ -358,7 +361,7 @@ generated for the block, and only the shift path of the chains has been simulate
        eight register files over all 64 rows
      - ``make mbist-netlist``, final netlist
    * - ``shift`` mode timing
-     - Setup +755.0 ps at SS. Hold +29.1 ps at SS, +17.8 ps at TT and +4.3 ps at FF
+     - Setup +713.9 ps at SS. Hold +32.9 ps at SS, +20.7 ps at TT and +8.5 ps at FF
      - ``signoff`` slack, full run
 
 Views
@@ -400,7 +403,7 @@ The constraint files keep the driving cell and the 5 fF loads of the interface s
 extraction rules hold a single process model, so there is one SPEF, and both timing models are written
 from it. Only the cells' Liberty differs between the corners.
 
-The views were written by ``make views`` from run release5's final database after the threshold-voltage
+The views were written by ``make views`` from run release7's final database after the threshold-voltage
 ECO, with its own extraction.
 
 Timing models
@@ -454,6 +457,7 @@ The top must take note of three points.
   the block, so the credit is not the top's to take. Only the AXI inputs carry one, through the divider's
   gate. Against the flat block with the credit, the model has 34.0 ps less setup margin and 21.9 ps less
   hold margin at the AXI inputs at SS (21.3 ps and 10.3 ps at FF), and every other group is the same.
+  These differences were measured on release 1.3's database and not again on release 1.4's.
 
 ``make model-compare`` checks each model against the flat block. For each corner and boundary, in sessions
 of their own, it times the final database on its SPEF with the ``func`` constraints as sign-off reads them,
@@ -468,8 +472,8 @@ the 10 ps hold uncertainty, so that a model's error cannot take up the margin th
 the top. ``make model-compare-fault`` moves the hold arc of ``ld_addr[105]`` in the SS model 10 ps earlier
 and must see the check fail on that port alone.
 
-On the final database of runs release5 and release6 (release 1.3), the check passes at both corners and
-both boundaries, with the same figures in both runs. The table gives, for each group, the flat block and the model at the
+On the final database of run release7 (release 1.4), the check passes at both corners and both
+boundaries, with the same figures as on run power2's database. The table gives, for each group, the flat block and the model at the
 group's tightest port in the flat block, in ps, at the constraints' boundary, with the largest difference
 (model minus flat) at any port of the group at either boundary. A later setup requirement, an earlier hold
 requirement, a later earliest clock-to-output or an earlier latest clock-to-output would make the model
@@ -478,46 +482,47 @@ optimistic.
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
 Ports        Figure                     SS flat  SS model  SS largest  FF flat  FF model  FF largest
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
-``ld_*``     setup required             864.7    864.7     +0.3        1022.9   1022.9    +0.2
-``ld_*``     hold required              247.6    247.6     -0.1        173.3    173.3     +0.1
-``sta_*``    setup required             814.6    814.6     -0.8        983.2    983.2     +0.3
-``sta_*``    hold required              240.0    240.0     -1.0        168.3    168.3     -0.3
-``std_*``    setup required             1054.0   1054.0    -1.1        1086.8   1086.8    +0.3
-``std_*``    hold required              240.8    240.8     -1.4        165.7    165.7     -0.2
-``cmt_*``    setup required             1176.8   1176.8    +0.5        1176.9   1176.9    +0.1
-``cmt_*``    hold required              227.6    227.6     -0.1        172.4    172.4     -0.1
-``cmt_*``    clock to output, latest    579.3    579.3     -0.2        343.1    343.1     +0.2
-``cmt_*``    clock to output, earliest  504.6    504.6     +0.4        300.7    300.7     +0.3
-``flush_*``  setup required             1002.2   1002.2    -0.5        1052.5   1052.5    -0.1
-``flush_*``  hold required              247.6    247.6     -0.7        175.3    175.3     -0.2
-``rst_n``    setup required             1000.0   1000.0    -0.5        1063.3   1063.3    -0.1
-``rst_n``    hold required              226.3    226.3     -0.7        163.1    163.1     -0.2
-``drn_*``    setup required             929.0    929.0     +0.2        1002.0   1002.0    +0.1
-``drn_*``    hold required              224.1    224.1     -0.2        168.1    168.1     +0.0
-``drn_*``    clock to output, latest    536.4    536.4     -0.2        315.5    315.5     -0.1
-``drn_*``    clock to output, earliest  371.1    371.1     +0.2        228.6    228.6     +0.2
-``fwd_*``    clock to output, latest    628.4    628.4     -0.3        361.1    361.1     -0.1
-``fwd_*``    clock to output, earliest  418.2    418.2     +0.2        258.8    258.8     +0.2
-``s_axi_*``  setup required             1958.5   1958.5    +0.3        2106.9   2106.9    +0.1
-``s_axi_*``  hold required              203.6    203.6     -0.2        162.5    162.5     -0.1
-``s_axi_*``  clock to output, latest    563.1    563.1     -0.2        328.4    328.4     +0.3
-``s_axi_*``  clock to output, earliest  422.2    422.2     +0.5        264.3    264.3     +0.3
-``tap_*``    setup required             9941.5   9941.5    +0.3        9963.2   9963.2    +0.2
-``tap_*``    hold required              32.4     32.4      -0.1        29.7     29.7      +0.2
-``tap_*``    clock to output, latest    10240.3  10240.3   +0.1        10126.7  10126.7   +0.2
-``tap_*``    clock to output, earliest  10203.5  10203.5   +0.0        10110.7  10110.7   +0.2
-``scan_*``   setup required             1169.7   1169.7    +0.3        1173.6   1173.6    +0.1
-``scan_*``   hold required              225.5    225.5     -0.1        170.0    170.0     -0.1
-``scan_*``   clock to output, latest    549.4    549.4     -0.2        329.2    329.2     -0.1
-``scan_*``   clock to output, earliest  375.6    375.6     +0.3        237.6    237.6     +0.3
+``ld_*``     setup required             828.5    828.5     +0.3        1009.1   1009.1    +0.2
+``ld_*``     hold required              240.5    240.5     -0.1        171.2    171.2     +0.0
+``sta_*``    setup required             817.7    817.7     -0.9        984.4    984.4     +0.3
+``sta_*``    hold required              233.0    233.0     -1.1        168.5    168.5     -0.3
+``std_*``    setup required             1003.6   1003.6    -1.1        1070.8   1070.8    -0.4
+``std_*``    hold required              250.6    250.6     -1.4        162.6    162.6     -0.2
+``cmt_*``    setup required             1161.0   1161.0    +0.5        1170.5   1170.5    +0.1
+``cmt_*``    hold required              216.4    216.4     -0.1        165.8    165.8     -0.1
+``cmt_*``    clock to output, latest    651.4    651.4     -0.2        364.0    364.0     +0.2
+``cmt_*``    clock to output, earliest  561.7    561.7     +0.3        320.4    320.4     +0.3
+``flush_*``  setup required             1001.5   1001.5    +0.6        1052.2   1052.2    -0.1
+``flush_*``  hold required              246.3    246.3     -0.8        172.7    172.7     -0.2
+``rst_n``    setup required             978.9    978.9     -0.5        1058.7   1058.7    -0.1
+``rst_n``    hold required              213.1    213.1     -0.7        159.0    159.0     -0.2
+``drn_*``    setup required             928.5    928.5     +0.2        999.9    999.9     +0.1
+``drn_*``    hold required              209.7    209.7     -0.2        166.0    166.0     +0.0
+``drn_*``    clock to output, latest    610.7    610.7     -0.2        339.3    339.3     -0.1
+``drn_*``    clock to output, earliest  409.4    409.4     +0.2        243.5    243.5     +0.2
+``fwd_*``    clock to output, latest    670.4    670.4     -0.3        373.2    373.2     -0.1
+``fwd_*``    clock to output, earliest  453.9    453.9     +0.2        271.8    271.8     +0.2
+``s_axi_*``  setup required             1808.6   1808.6    +0.3        2056.5   2056.5    +0.1
+``s_axi_*``  hold required              188.0    188.0     -0.2        155.5    155.5     -0.1
+``s_axi_*``  clock to output, latest    616.2    616.2     -0.2        344.9    344.9     +0.3
+``s_axi_*``  clock to output, earliest  455.0    455.0     +0.5        274.6    274.6     +0.3
+``tap_*``    setup required             9940.1   9940.1    +0.3        9961.1   9961.1    +0.2
+``tap_*``    hold required              22.1     22.1      +0.1        26.2     26.2      +0.2
+``tap_*``    clock to output, latest    10279.1  10279.1   +0.1        10138.5  10138.5   +0.2
+``tap_*``    clock to output, earliest  10232.4  10232.4   +0.0        10119.7  10119.7   +0.3
+``scan_*``   setup required             1159.8   1159.8    +0.3        1171.4   1171.4    +0.1
+``scan_*``   hold required              241.8    241.8     -0.1        174.3    174.3     -0.1
+``scan_*``   clock to output, latest    599.2    599.2     -0.3        348.9    348.9     -0.2
+``scan_*``   clock to output, earliest  425.6    425.6     +0.3        254.7    254.7     +0.2
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
 
 At the constraints' boundary every point is a point of the grid, and the model gives the flat block's
 figures to 0.05 ps. At the other boundary the tables interpolate between their points, and the largest
 difference is 1.4 ps (``std_*`` hold at SS). With the arrivals that the block's own budgets give, the worst
-slack at any port is the same in the model and in the flat block at the constraints' boundary: setup 49.3
-ps (``sta_addr[58]``) and hold 29.5 ps (``flush_sq_idx[1]``) at SS, setup 235.5 ps (``flush_sq_idx[0]``) and
-hold 5.6 ps (``flush_lq_idx[5]``) at FF.
+slack at any port is the same in the model and in the flat block at the constraints' boundary: setup 40.4
+ps (``rst_n``) and hold 32.4 ps (``std_data[67]``) at SS, setup 232.2 ps (``flush_sq_idx[0]``) and hold
+8.5 ps (``scan_in[11]``) at FF. The power step of the ECO made the clock-to-output figures 29 to 74 ps later
+at SS than in release 1.3 (slower registers and output cells), within the outputs' budgets.
 
 The models reproduce the flat block only as far as a Liberty cell can. The requirement of an input does not
 depend on the load of any output in them, nor the clock-to-output on any input's driver, which holds in the

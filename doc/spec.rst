@@ -975,6 +975,17 @@ each of VDD and VSS.
 The peak workload is the store-heavy aliasing stream that fires the search port, both CAMs and every macro
 each cycle, so its activity gives the power on which the drop is judged.
 
+Release 1.4 takes power out of the routed database without moving a wire. The flow takes LVT for the
+registers and SLVT for the clock tree and for repaired paths, and in this library the twins of a cell
+differ mainly in internal power: the cells' leakage is about 0.2 mW of the 30 mW. After the hold and
+setup steps of the threshold-voltage ECO, a power step gives every register and data cell whose paths keep
+25 ps of setup at SS the RVT twin of its own layout, or the LVT twin where RVT leaves too little, and does
+the same for each clock-tree leaf buffer whose registers arrive at least 15 ps before its clock's latest
+register, as long as none of them then arrives after it. Hold is checked again at FF, where a path below
+5 ps gets its capturing register and leaf buffer back. The clock gates, the register files' clock pins and
+the upper tree keep their cells, so the insertion delay does not grow. On run release7 the cells draw
+28.1 mW against 29.6 mW before (45.3 mW in all).
+
 Verification plan
 -----------------
 

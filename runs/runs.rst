@@ -194,7 +194,19 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 11,008
      - 179.28 x 134.46
 
+   * - release7
+     - as power2; release 1.4, ``make signoff`` from a clean checkout of its own commit, an empty build folder and an empty ``HOME``
+     - GDS, threshold-voltage ECO with its power steps, full sign-off, views, model check and release runs; routed database equal to release6's, final database equal to power2's
+     - +27.6 (func, SS, sign-off)
+     - 0.0 (sign-off)
+     - +8.5 (func, FF); +8.5 (shift, FF), sign-off
+     - 0
+     - 0 (router and deck)
+     - 75,767 cells
+     - 11,008
+     - 179.28 x 134.46
+
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed) and ``power2.rst`` (power recovery by threshold-voltage twins), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed), ``power2.rst`` (power recovery by threshold-voltage twins) and ``release7.rst`` (release 1.4), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
 ``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png``, ``release3_layout.png`` and
 ``release4_layout.png``.

@@ -6,47 +6,52 @@ words, forwards store data to loads, checks memory ordering, and drains two comm
 cache. A counting signature (four partitions of 64 saturating counters) lets most loads skip the search of
 the store queue. Store addresses and data sit in eight 64x64 two-port register-file macros.
 
-![Routed layout of release 1.2 (run release4): the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release4_layout.png)
+![Routed layout of release 1.2 (run release4), which releases 1.3 and 1.4 keep wire for wire: the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release4_layout.png)
 
-**Release 1.3 is signed off.** Release 1.3 is run release6 (`runs/release6.rst`). A clean clone of commit
-34fc67e with an empty build folder and an empty `HOME` ran `make signoff`, which rebuilt the design to GDS
+**Release 1.4 is signed off.** Release 1.4 is run release7 (`runs/release7.rst`). A clean clone of commit
+c6230fc with an empty build folder and an empty `HOME` ran `make signoff`, which rebuilt the design to GDS
 with every ECO stage, ran the full `signoff run` on the final database and then the project's own scripts,
-in 2 h 2 min 57 s and exited with status 0. The full run ended `SIGNOFF PASS lsq: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`, and `make checks`, `make xcheck`, `make scan-shift` and `make
-mbist-netlist` passed. `make views`, `make model-compare` (pass at SS and FF), `make model-compare-fault` (the check failed on the moved arc, as it must)
-and `signoff run signoff/lsq.toml --release` followed on the same build, and the release run ended
-`SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 14 min 16 s. This is the specification's definition of signed off. Its databases are bit for bit those of
-run release5 (`runs/release5.rst`), which had built them at commit 1a07c55 and signed them off at 51f034f,
-and every figure below is also release 1.2's (run release4).
+in 2 h 11 min 41 s and exited with status 0. The full run ended `SIGNOFF PASS lsq: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, and `make checks`, `make xcheck`, `make scan-shift`
+and `make mbist-netlist` passed. `make views`, `make model-compare` (pass at SS and FF), `make model-compare-fault` (the check failed on the moved arc, as it must) and
+`signoff run signoff/lsq.toml --release` followed on the same build, and the release run ended `SIGNOFF
+PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 15 min 27 s. This is the specification's definition of signed off. Its routed
+database is bit for bit release 1.2's and 1.3's (runs release4 to release6), and its final database, after
+the threshold-voltage ECO, is bit for bit run power2's. Release 1.3 was run release6 (`runs/release6.rst`,
+commit 34fc67e), and release 1.2 run release4 (commit 0b46575).
 
-The timing models are now written from the flat block's own timing over a grid of drivers and loads
-(integration notes, section Timing models). `make model-compare` passes at SS and at FF: at the interface
-specification's driver and load every port figure agrees with the flat block within 0.05 ps, and at another
-driver and load (BUFx3, 10 fF) within 1.4 ps. `make model-compare-fault` shows the check failing on a model
-with one hold arc moved 10 ps. Release 1.3 left nothing in `signoff/pending`. The RTL is frozen (section RTL freeze
+The timing models are written from the flat block's own timing over a grid of drivers and loads, one
+corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
+passes at SS and at FF: at the interface specification's driver and load every port figure agrees with the
+flat block within 0.05 ps, and at another driver and load (BUFx3, 10 fF) within 1.4 ps. `make
+model-compare-fault` shows the check failing on a model with one hold arc moved 10 ps. `signoff/pending`
+holds only the three targets of release 1.4 that are not met (next paragraph), under keys of their own that the sign-off command does
+not judge. The RTL is frozen (section RTL freeze
 below). The specification and the interface specification are in `doc/`, with the design review in
 `doc/design_review.rst`, the power grid in `doc/grid.rst` and the integration notes in
 `doc/integration.rst`. Sign-off is the installed `signoff` command, which the project needs as a tool; only
 its `SIGNOFF PASS` counts as signed off.
 
-Release 1.4 is to take power and cells out of the block without losing a target or margin. Run power1
+Release 1.4 takes power out of the block without losing a target or margin. Run power1
 (`runs/power1.rst`) tried changes to the clock tree and the hold repair at the tree stage, and found that
 the fewer cells would leave the core at 52.2% against the 54% utilisation target unless the outline shrinks,
-which the limits forbid. Run power2 (`runs/power2.rst`) adds a power-recovery step to the
+which the limits forbid. Run power2 (`runs/power2.rst`) added a power-recovery step to the
 threshold-voltage ECO, which gives registers, data cells and early clock-tree leaves with timing to spare
-their RVT or LVT twins and changes no wire and no cell area: the standard cells' power at TT in the
-`workload` run falls from 29.55 mW to 28.12 mW, with setup +27.6 ps at SS and hold +8.5 ps at FF, and its
-full sign-off run ends `SIGNOFF PASS`. The power target of 26.6 mW, the cell target of 71,000 and the
+their RVT or LVT twins and changes no wire and no cell area. The standard cells' power at TT in the
+`workload` run falls from 29.55 mW to 28.12 mW (sign-off's `power_mw` from 46.77 to 45.34 mW), with setup
++27.6 ps at SS and hold +8.5 ps at FF. The power target of 26.6 mW, the cell target of 71,000 and the
 hold-buffer target of 2,464 are not met and stand in `signoff/pending` with their best figures and what
-limits them.
+limits them: the changes that would meet them take out more cell area than the 54% utilisation of the kept
+outline allows.
 
 ## Targets and measured results
 
-Bench figures come from the runs of `make test`. Layout figures come from run release6, built from commit
-34fc67e by `make signoff` on an empty build folder: sign-off's figures from its full run on the final
+Bench figures come from the runs of `make test`. Layout figures come from run release7, built from commit
+c6230fc by `make signoff` on an empty build folder: sign-off's figures from its full run on the final
 database (its record group matched `runs/signoff.csv`), and the project's own checks from `make checks`,
-`make xcheck`, `make scan-shift`, `make mbist-netlist` and `make model-compare` on the same database. Runs
-release5 and release4 gave the same figures.
+`make xcheck`, `make scan-shift`, `make mbist-netlist` and `make model-compare` on the same database. Run
+power2 gave the same figures. Release 1.2's figures (runs release4 to release6) are given where release 1.4
+changed them.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -54,27 +59,29 @@ release5 and release4 gave the same figures.
 | searches | at least 950 per 1000 cycles | 980 | bench `workload` |
 | forwarding latency | at most 7 cycles | 7 | bench `latency` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 | `make test` |
-| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +46.0 ps (func, SS); shift +755.0 ps | release6, sign-off |
-| hold | clean at every corner | func +29.5 ps SS, +17.7 ps TT, +4.3 ps FF; shift +29.1 ps SS, +17.8 ps TT, +4.3 ps FF | release6, sign-off |
-| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner | release6, sign-off |
-| clock slew | 60 ps | 39.4 ps at TT, the worst of 10,731 clock pins | release6, sign-off |
-| port registers near the mean clock arrival | within 55.6 ps | 25.5 ps at SS, 21.1 ps at TT, 19.0 ps at FF | release6, sign-off |
-| skew | at most 80 ps per clock | `clk` 52.7 ps at SS, 36.9 ps at FF, register-file clock pins included; `axi_clk` 2.0 ps. Sign-off's `clock_skew_ns`, 75.4 ps, spans the registers of both clocks together (integration notes, section Clocks) | release6, `make check-clock` |
-| insertion delay | 350 ps, 420 ps through the divider | 324.2 ps (`clk`), 346.9 ps (`axi_clk`) at SS | release6, `make check-clock` |
-| static IR drop | 2.4% per rail | VDD 1.48%, VSS 1.36% | release6, sign-off |
-| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release6, sign-off |
-| cells | about 50,000 (the plan's estimate) | 75,767 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release6 |
-| utilisation | 54%, 4:3 outline | 53.92% on 179.28 x 134.46 um; die 183.60 x 137.70 um | release6, `make check-outline` |
-| die area | at most 25,300 um2 | 25,281.7 um2 | release6, sign-off |
-| SLVT share | at most 35% of cells | 12.48% | release6, `make check-slvt` |
-| grid track share | at most 20% of each of M5 to M7 | 9.47%, 15.68%, 7.92% | release6, `make check-grid-tracks` |
-| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release6, `make check-bumps` |
-| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 4096 bits shifted through | release6 final netlist, `make scan-shift` |
-| memory test | March C- on all eight macros through the TAP | status 006, no failure | release6 final netlist, `make mbist-netlist` |
-| known outputs after reset | no control output unknown | all 12 control outputs known | release6, `make xcheck` |
-| power | reported | 46.8 mW at TT in the `workload` run, 17.2 mW of it the macros | release6, sign-off |
-| timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.4 ps at BUFx3 and 10 fF, at SS and FF; pass | release6, `make model-compare` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run on the same build | release6 |
+| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +27.6 ps (func, SS); shift +713.9 ps. Release 1.2: +46.0 ps and +755.0 ps | release7, sign-off |
+| hold | clean at every corner | func +32.4 ps SS, +20.7 ps TT, +8.5 ps FF; shift +32.9 ps SS, +20.7 ps TT, +8.5 ps FF. Release 1.2: +4.3 ps FF in both modes | release7, sign-off |
+| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner | release7, sign-off |
+| clock slew | 60 ps | 40.5 ps at TT, the worst of 10,731 clock pins (release 1.2: 39.4 ps) | release7, sign-off |
+| port registers near the mean clock arrival | within 55.6 ps | 27.1 ps at SS, 18.9 ps at TT, 16.2 ps at FF | release7, sign-off |
+| skew | at most 80 ps per clock | `clk` 52.6 ps at SS, 35.9 ps at FF, register-file clock pins included; `axi_clk` 1.9 ps. Sign-off's `clock_skew_ns`, 75.5 ps, spans the registers of both clocks together (integration notes, section Clocks) | release7, `make check-clock` |
+| insertion delay | 350 ps, 420 ps through the divider | 323.9 ps (`clk`), 346.8 ps (`axi_clk`) at SS | release7, `make check-clock` |
+| static IR drop | 2.4% per rail | VDD 1.47%, VSS 1.33% | release7, sign-off |
+| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release7, sign-off |
+| cells | about 50,000 (the plan's estimate) | 75,767 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release7 |
+| utilisation | 54%, 4:3 outline | 53.92% on 179.28 x 134.46 um; die 183.60 x 137.70 um | release7, `make check-outline` |
+| die area | at most 25,300 um2 | 25,281.7 um2 | release7, sign-off |
+| SLVT share | at most 35% of cells | 2.04% (release 1.2: 12.48%) | release7, `make check-slvt` |
+| grid track share | at most 20% of each of M5 to M7 | 9.47%, 15.68%, 7.92% | release7, `make check-grid-tracks` |
+| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release7, `make check-bumps` |
+| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 4096 bits shifted through | release7 final netlist, `make scan-shift` |
+| memory test | March C- on all eight macros through the TAP | status 006, no failure | release7 final netlist, `make mbist-netlist` |
+| known outputs after reset | no control output unknown | all 12 control outputs known | release7, `make xcheck` |
+| power | reported | 45.3 mW at TT in the `workload` run, 17.2 mW of it the macros (release 1.2: 46.8 mW) | release7, sign-off |
+| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Not met, in `signoff/pending` | release7 (commit c6230fc), sign-off's `power_mw` less `macro_power_mw` |
+| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Not met, in `signoff/pending` | release7 (commit c6230fc), sign-off's `placed_cells` |
+| timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.4 ps at BUFx3 and 10 fF, at SS and FF; pass | release7, `make model-compare` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run on the same build | release7 |
 
 ## RTL freeze
 
@@ -112,7 +119,7 @@ global placement ran 26 rounds, so CI's global placement leaves them out: at com
 passed in 32 min 14 s (global placement 14 min 16 s), and at commit 3b614ff, without them, in 30 min 30 s
 (global placement 9 min 30 s), both beside flow runs on the same machine. At commit 5e5a684 it passed in
 22 min 21 s on the otherwise idle machine (global placement 6 min 54 s), and at commit 47a1f0e in 20 min
-47 s. At commit 51f034f, on the machine of run release5 and beside its release run, it passed in 12 min 9 s.
+47 s. At commit 51f034f, on the machine of run release5 and beside its release run, it passed in 12 min 9 s. At commit c6230fc, beside run release7's flow and a `make views` run, it passed in 11 min 12 s.
 
 Tools: the installed `signoff` command (version 1.6d) is the project's sign-off and is needed for `make test`;
 Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7
