@@ -32,7 +32,7 @@ below). The specification and the interface specification are in `doc/`, with th
 `doc/integration.rst`. Sign-off is the installed `signoff` command, which the project needs as a tool; only
 its `SIGNOFF PASS` counts as signed off.
 
-Release 1.4 takes power out of the block without losing a target or margin. Run power1
+Release 1.4 takes power out of the block and keeps every target of the specification and the margins that release 1.4 sets (setup at least +20 ps at SS, hold no worse than +4.3 ps at FF). Run power1
 (`runs/power1.rst`) tried changes to the clock tree and the hold repair at the tree stage, and found that
 the fewer cells would leave the core at 52.2% against the 54% utilisation target unless the outline shrinks,
 which the limits forbid. Run power2 (`runs/power2.rst`) added a power-recovery step to the
