@@ -33,9 +33,10 @@ export ADDER_MAP_FILE :=
 # flop, and clock tree, repair and hold buffers add 8 to 24% after that, of which we take the middle.
 export LSQ_UTILISATION = 0.54
 export LSQ_ROUTED_GROWTH = 1.16
-# The outline derived from the routed area of run release1 (specification, Floorplan): 166 steps,
-# a core of 179.28 x 134.46 um, where that run's 13,066 um2 of cells, taps and macros are 54.2%.
-export LSQ_CORE_STEPS = 166
+# The outline derived from the routed area of run release1 (specification, Floorplan) had 166 steps,
+# a core of 179.28 x 134.46 um. Release 1.4 takes about 400 um2 of tree and hold cells out, and its
+# core of 163 steps (176.04 x 132.03 um) keeps the routed cells, taps and macros at 54%.
+export LSQ_CORE_STEPS = 163
 export LSQ_GROWTH_RANGE = 1.08 1.24
 export PRE_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/scan_replace.tcl
@@ -65,9 +66,18 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # Leaf nets behind the load ports' gates averaged 75 um of wire a sink in run route6 and broke the
 # 60 ps clock slew limit at TT; sink clusters are kept within 30 um.
 export CTS_CLUSTER_DIAMETER = 30
+# Dummy loads only slow light branches to the heaviest; they switch every cycle and cost clock power.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LSQ_FLOW)/scripts/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+# Scan links are held to a smaller margin with delay cells (flow/scripts/hold_cells.tcl). Routing
+# took up to 6 ps from the links held to 8 ps in run power3, which left 2.4 ps at FF. A scan input
+# takes delay cells only with setup slack at SS for two of them in series when the tree is built.
+export LSQ_SCAN_HOLD_MARGIN = 10
+export LSQ_DELAY_CELL_SLACK = 400
+export LSQ_DELAY_CELL_PINS = $(RESULTS_DIR)/4_1_delay_cells.txt
 # Detailed routing cost the worst setup path about 20 ps after global route (run route6: -2.6 ps at
 # global route, -21.1 ps routed; run route7: +20.9 ps at global route, -2.1 ps routed), so setup is
 # repaired with a 30 ps margin.

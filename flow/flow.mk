@@ -9,14 +9,18 @@ FLOW_MACRO_LIB := $(FLOW_DIR)/objects/fakeregfile_64x64.lib
 FLOW_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on make's command line. DFFHQx4 has
-# no scan twin, which leaves DFFHQN for every flop.
+# no scan twin, which leaves DFFHQN for every flop. Synthesis maps no scan flop. From the floorplan
+# on every flop is an SDFH, and repair may size it up, since with SDFHx1 alone it buffered each
+# register whose fanout needed more drive (1,868 placement buffers behind registers in run power3).
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+FLOW_STAGE_DONT_USE = $(FLOW_LAYOUT_DONT_USE)
 
 FLOW_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   RESULTS_DIR=$(FLOW_DIR) LOG_DIR=$(FLOW_DIR)/logs REPORTS_DIR=$(FLOW_DIR)/reports \
   OBJECTS_DIR=$(FLOW_DIR)/objects NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  DONT_USE_CELLS='$(FLOW_STAGE_DONT_USE)' \
   $(if $(FLOW_VERILOG),VERILOG_FILES='$(abspath $(FLOW_VERILOG))') \
   $(if $(FLOW_SDC),SDC_FILE='$(abspath $(FLOW_SDC))')
 
@@ -32,6 +36,13 @@ endef
 $(eval $(call flow-settings,synth,DESIGN LIBRARIES SYNTHESIS))
 $(eval $(call flow-settings,floorplan,FLOORPLAN))
 $(eval $(call flow-settings,place,PLACEMENT))
+
+# The layout stages' list of barred cells counts like a setting.
+$(FLOW_DIR)/dont_use.settings: flow/flow.mk
+	@mkdir -p $(@D)
+	@echo '$(FLOW_LAYOUT_DONT_USE)' > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 # A stage's own scripts and sources count by content, so that a checkout laid anew reruns only the
 # stages whose inputs changed. The stamp is rewritten only when a checksum differs.
@@ -49,9 +60,9 @@ $(eval $(call flow-inputs,floorplan,flow/scripts/outline.tcl flow/scripts/scan_r
   flow/scripts/macros.tcl flow/scripts/grid.tcl flow/scripts/check_grid.tcl))
 $(eval $(call flow-inputs,place,flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/check_place.tcl \
   flow/scripts/mode_timing.tcl flow/scripts/picture.tcl))
-$(eval $(call flow-inputs,cts,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_hold.tcl \
+$(eval $(call flow-inputs,cts,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_hold.tcl flow/scripts/hold_cells.tcl \
   flow/scripts/stage_timing.tcl))
-$(eval $(call flow-inputs,grt,flow/scripts/grt_pre.tcl))
+$(eval $(call flow-inputs,grt,flow/scripts/grt_pre.tcl flow/scripts/hold_cells.tcl))
 $(eval $(call flow-inputs,final,flow/scripts/final_pre.tcl flow/scripts/picture.tcl))
 $(eval $(call flow-inputs,swap,flow/scripts/eco_hold_swap.tcl flow/scripts/eco_swap.tcl \
   flow/scripts/eco_power.tcl flow/flow.mk))
@@ -67,6 +78,7 @@ $(FLOW_MACRO_LIB): $(FLOW_DIR)/macro.inputs
 
 # SYNTHESIS
 # A change of constraints alone reloads the netlist with them and keeps the mapping.
+$(FLOW_DIR)/1_2_yosys.v $(FLOW_DIR)/1_synth.odb: FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE)
 $(FLOW_DIR)/1_2_yosys.v: $(FLOW_DIR)/synth.inputs $(FLOW_DIR)/synth.settings $(FLOW_MACRO_LIB)
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) $@
@@ -77,7 +89,7 @@ $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_2_yosys.v $(FLOW_DIR)/constraints.inputs
 
 # FLOORPLAN
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/floorplan.settings \
-    $(FLOW_DIR)/floorplan.inputs
+    $(FLOW_DIR)/floorplan.inputs $(FLOW_DIR)/dont_use.settings
 	$(FLOW_ORFS) do-floorplan
 
 # PLACEMENT
@@ -134,9 +146,12 @@ endef
 # reaches the registers behind clock gates.
 define cts-hold
 	LSQ_LIBS="$$($(FLOW_ORFS) print-$(2)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" LSQ_CORNER=$(1) \
-	  LSQ_IN=$(3) LSQ_OUT=$(4) LSQ_SDC=flow/constraints/lsq_$(5).sdc LSQ_DONT_USE='$(FLOW_DONT_USE)' \
+	  LSQ_IN=$(3) LSQ_OUT=$(4) LSQ_SDC=flow/constraints/lsq_$(5).sdc LSQ_DONT_USE='$(FLOW_LAYOUT_DONT_USE)' \
 	  LSQ_FREE_SCAN_EN=$(if $(filter shift,$(5)),1,0) \
 	  LSQ_HOLD_MARGIN="$$($(FLOW_ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
+	  LSQ_SETUP_MARGIN="$$($(FLOW_ORFS) print-SETUP_SLACK_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
+	  LSQ_SCAN_HOLD_MARGIN="$$($(FLOW_ORFS) print-LSQ_SCAN_HOLD_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
+	  LSQ_DELAY_CELL_PINS=$(FLOW_DIR)/4_1_delay_cells.txt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/cts_hold.tcl \
 	  > $(FLOW_DIR)/logs/4_2_hold_$(5)_$(1).log 2>&1 \
@@ -176,15 +191,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # The last misses on the routed database are mended by threshold-voltage twins of the same size, which
 # change no wire. Hold comes first, at the fast corner with the func constraints: cells on the paths
 # below a 5 ps margin get the next slower twin (flow/scripts/eco_hold_swap.tcl). Setup follows at the
-# slow corner: cells on the paths below a 10 ps margin get the SLVT twin, except those that the hold
-# step slowed (flow/scripts/eco_swap.tcl). Power recovery comes last (flow/scripts/eco_power.tcl):
+# slow corner: cells on the paths below a 25 ps margin get the SLVT twin, except those that the hold
+# step slowed (flow/scripts/eco_swap.tcl), so that the final database keeps 20 ps of setup at SS. Power recovery comes last (flow/scripts/eco_power.tcl):
 # registers, data cells and early clock-tree leaf buffers take their RVT twins wherever setup keeps
 # 25 ps at the slow corner, no register of a clock arrives after that clock's latest register before the
 # step, and hold keeps 5 ps at the fast corner; the swap, a fresh setup session and a hold session
 # run one corner each. The flow's own final steps then extract, report and stream the result in a
 # folder of its own, and every later step (sign-off, checks, views) reads that database.
 SWAP_DIR := $(FLOW_DIR)/swap
-SWAP_SETUP_MARGIN := 10
+SWAP_SETUP_MARGIN := 25
 SWAP_HOLD_MARGIN := 5
 SWAP_POWER_SETUP_MARGIN := 25
 SWAP_POWER_CLOCK_GUARD := 15

@@ -52,7 +52,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin $::env(LSQ_HOLD_MARGIN) -verbose
+source [file dirname [info script]]/hold_cells.tcl
+lsq_repair_hold $::env(LSQ_SETUP_MARGIN) [list repair_timing -hold -hold_margin $::env(LSQ_HOLD_MARGIN) -verbose]
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {

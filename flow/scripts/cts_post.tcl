@@ -57,6 +57,76 @@ foreach net [$block getNets] {
 puts "cts_post: $orphans registers moved from upper tree nets to leaf nets"
 estimate_parasitics -placement
 
+# GATED BRANCHES OF ONE LEAF
+# The tree builder splits a gated net of fewer than 200 sinks until a leaf holds at most 15, so a
+# 32-register entry gate got a root buffer and four leaf buffers of about eight registers each. A
+# gated branch of at most 36 registers within 60 um (width and height together) is driven from its
+# root buffer alone, as the sink clusters of the ungated tree already drive up to 30 (92 branches
+# within 50 um in run power3, 115 within 60 um in run power4).
+set collapsed 0
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $::held_gates} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set root_net [[$root findITerm Y] getNet]
+  set leaves {}
+  set registers {}
+  set simple 1
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set leaf [$iterm getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      set simple 0
+      break
+    }
+    lappend leaves $leaf
+    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      if {[[$sink getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+        set simple 0
+      }
+      lappend registers $sink
+    }
+  }
+  if {!$simple || [llength $leaves] < 2 || [llength $registers] > 36} {
+    continue
+  }
+  set xs [lmap sink $registers { lindex [[$sink getInst] getLocation] 0 }]
+  set ys [lmap sink $registers { lindex [[$sink getInst] getLocation] 1 }]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span > 60} {
+    continue
+  }
+  foreach sink $registers {
+    $sink disconnect
+    $sink connect $root_net
+  }
+  foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  incr collapsed
+}
+puts "cts_post: $collapsed gated branches driven from their root buffer, $removed leaf buffers removed"
+estimate_parasitics -placement
+
 # SCAN CHAINS BY CLOCK LEAF
 # The chains were stitched by location before the tree existed, so most links joined flops on
 # different leaf nets. A scan link has no logic, and the skew between two leaves became a hold
@@ -224,6 +294,55 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_post: $moved leaf buffers moved to the centre of their sinks"
+estimate_parasitics -placement
+
+# LEAF BUFFER SIZES
+# Every leaf buffer was a BUFx12, whose own switching is most of the power of a leaf of eight to
+# twelve registers. A leaf of at most 12 registers takes BUFx4f and one of at most 20 takes BUFx6f,
+# and a leaf whose registers then see more than 60 ps of clock slew at SS goes back one size.
+set resized 0
+set sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set leaf_size [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} {
+    continue
+  }
+  set count 0
+  set other 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    } else {
+      incr other
+    }
+  }
+  if {$other > 0 || $count == 0 || $count > 20} {
+    continue
+  }
+  set size [expr {$count <= 12 ? 0 : 1}]
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+  dict set leaf_size $inst $size
+  incr resized
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set restored 0
+dict for {inst size} $leaf_size {
+  set slew 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max_rise])}]
+    }
+  }
+  if {$slew > 60} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+    incr restored
+  }
+}
+puts "cts_post: $resized leaf buffers set to BUFx4f or BUFx6f, $restored taken one size up for slew"
 estimate_parasitics -placement
 
 # HELD GATES
@@ -661,6 +780,115 @@ if {$undone > 0} {
 set placed [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_gate_*]]
 puts "cts_post: $placed gate buffers placed, $undone changes undone"
 
+# LEAF BALANCE
+# The smaller leaf buffers differ more in delay with their load than BUFx12 did, and without dummy
+# loads the builder no longer evens out light leaves. In run power3 the leaves' registers lay from
+# 34 ps before to 40 ps after the registers' mean at SS, and the worst setup path ended on an early
+# leaf. Every leaf that drives registers alone is therefore timed as BUFx4f, BUFx6f and BUFx12, and
+# takes the smallest size whose registers land within 8 ps of the mean, or else the one that lands
+# nearest, among the sizes that keep its registers' clock slew at SS within 60 ps.
+set leaf_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set leaves [dict create]
+update
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $leaf_sizes || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set pins {}
+  set other 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$sink getMaster] getName]]} {
+      lappend pins [sta::find_pin [$sink getName]/CLK]
+    } else {
+      incr other
+    }
+  }
+  if {$other == 0 && [llength $pins] > 0 && ![catch {registers_mean $pins}]} {
+    dict set leaves $inst [list $pins $master]
+  }
+}
+set landing [dict create]
+foreach size $leaf_sizes {
+  dict for {inst entry} $leaves {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+  }
+  update
+  dict for {inst entry} $leaves {
+    set slew 0
+    foreach pin [lindex $entry 0] {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    dict set landing $inst $size [list [registers_mean [lindex $entry 0]] $slew]
+  }
+}
+
+# The mean is taken over the leaves' registers at the sizes chosen, and the choice is made again
+# until it settles.
+proc leaf_choice {leaves landing sizes mean} {
+  set choice [dict create]
+  dict for {inst entry} $leaves {
+    set chosen ""
+    set nearest ""
+    foreach size $sizes {
+      lassign [dict get $landing $inst $size] arrival slew
+      if {$slew > 60} {
+        continue
+      }
+      set error [expr {abs($arrival - $mean)}]
+      if {$chosen eq "" && $error <= 8.0} {
+        set chosen $size
+      }
+      if {$nearest eq "" || $error < [lindex $nearest 1]} {
+        set nearest [list $size $error]
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [expr {$nearest eq "" ? [lindex $sizes end] : [lindex $nearest 0]}]
+    }
+    dict set choice $inst $chosen
+  }
+  return $choice
+}
+
+proc leaf_mean {leaves landing choice} {
+  set total 0.0
+  set count 0
+  dict for {inst entry} $leaves {
+    set pins [llength [lindex $entry 0]]
+    set total [expr {$total + $pins * [lindex [dict get $landing $inst [dict get $choice $inst]] 0]}]
+    incr count $pins
+  }
+  return [expr {$total / $count}]
+}
+
+set before [dict create]
+dict for {inst entry} $leaves {
+  dict set before $inst [lindex $entry 1]
+}
+set leaf_mean [leaf_mean $leaves $landing $before]
+set spread_before [lmap inst [dict keys $leaves] {
+  expr {[lindex [dict get $landing $inst [dict get $before $inst]] 0] - $leaf_mean}
+}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set choice [leaf_choice $leaves $landing $leaf_sizes $leaf_mean]
+  set leaf_mean [leaf_mean $leaves $landing $choice]
+}
+set counts [dict create]
+dict for {inst size} $choice {
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  dict incr counts [string range $size 0 [string first _ $size]-1]
+}
+update
+set spread_after [lmap inst [dict keys $leaves] { expr {[registers_mean [lindex [dict get $leaves $inst] 0]] - $leaf_mean} }]
+puts [format "cts_post: %d leaves balanced (%s), registers' leaf means from %.1f to %.1f ps of the mean before, %.1f to %.1f ps after" \
+  [dict size $leaves] $counts [tcl::mathfunc::min {*}$spread_before] [tcl::mathfunc::max {*}$spread_before] \
+  [tcl::mathfunc::min {*}$spread_after] [tcl::mathfunc::max {*}$spread_after]]
+
 # CONSTRAINTS ON THE FINISHED TREE
 source $::env(LSQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -675,8 +903,30 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # TIMING REPAIR
-# Setup and hold are repaired at both corners, with the hold margin from the settings.
-repair_timing_helper
+# Setup and hold are repaired at both corners with the hold margin from the settings. The scan inputs
+# that may take delay cells are chosen here, where both corners are loaded, and the one-corner
+# sessions after the tree and global route read the same list. Other endpoints keep BUFx2: hold
+# repair put two delay cells on the input path of ld_addr[87] in run power5, ahead of the port
+# buffer that also fed an endpoint with no slack for them, and that path lost 74 ps at SS.
+set delay_cell_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm SI]
+  if {[$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+  if {$slack ne "INF" && $slack >= $::env(LSQ_DELAY_CELL_SLACK)} {
+    lappend delay_cell_pins [$iterm getName]
+  }
+}
+set file [open $::env(LSQ_DELAY_CELL_PINS) w]
+puts $file [join $delay_cell_pins "\n"]
+close $file
+source [file join [file dirname [info script]] hold_cells.tcl]
+lsq_repair_hold $::env(SETUP_SLACK_MARGIN) repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -32,3 +32,15 @@ foreach net [$block getNets] {
   }
 }
 puts "grt_pre: rule kept on [llength $trunk] trunk nets ($kept had one), taken off $removed nets"
+
+# HOLD REPAIR
+# Global route repairs hold with the flow's margin and BUFx2 alone, which would buffer again every
+# scan link between the scan margin and the flow's. Its repair is therefore wrapped, so that the
+# scan inputs chosen at the tree step are repaired as they were there.
+source [file dirname [info script]]/hold_cells.tcl
+if {[info commands ::lsq_flow_repair_timing] eq ""} {
+  rename ::repair_timing_helper ::lsq_flow_repair_timing
+  proc ::repair_timing_helper {args} {
+    lsq_repair_hold $::env(SETUP_SLACK_MARGIN) [list ::lsq_flow_repair_timing {*}$args]
+  }
+}

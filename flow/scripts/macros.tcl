@@ -57,6 +57,36 @@ foreach inst [dict values $macros] {
 }
 
 # TIE CELLS
+# The floorplan step gave each of a register file's 64 write-mask pins, which are held high, a tie
+# cell of its own (512 of the 575 TIEHI cells in run power3). A tie cell has no load limit, so one
+# of them drives all the mask pins of its register file, and the other 63 are removed.
+set merged 0
+foreach inst [dict values $macros] {
+  set kept "NULL"
+  foreach iterm [$inst getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set ties [lmap driver [$net getITerms] {
+      expr {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]] ? [$driver getInst] : [continue]}
+    }]
+    if {[llength $ties] != 1 || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    if {$kept eq "NULL"} {
+      set kept $net
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $kept
+    odb::dbInst_destroy [lindex $ties 0]
+    odb::dbNet_destroy $net
+    incr merged
+  }
+}
+puts "macros: $merged write-mask tie cells removed"
+
 # The floorplan step put tie cells beside the macros' mask pins while the macros were still at the
 # origin. They are left to global placement instead.
 foreach inst [$block getInsts] {
