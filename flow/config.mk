@@ -37,7 +37,9 @@ export LSQ_ROUTED_GROWTH = 1.16
 # a core of 179.28 x 134.46 um. Release 1.4 takes about 400 um2 of tree and hold cells out, and its
 # core of 163 steps (176.04 x 132.03 um) keeps the routed cells, taps and macros at 54%.
 export LSQ_CORE_STEPS = 163
-export LSQ_GROWTH_RANGE = 1.08 1.24
+# Release 1.4's tree and hold repair add fewer cells: from global placement to routing the cells
+# grew by 4.1% in run power3 and 4.3% to the tree stage in run power6, against 8 to 24% before.
+export LSQ_GROWTH_RANGE = 1.03 1.24
 export PRE_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(LSQ_FLOW)/scripts/scan_replace.tcl
 export LSQ_MACRO_CHANNEL = 10.0
