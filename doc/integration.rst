@@ -17,6 +17,11 @@ timing to spare their RVT or LVT twins. No wire and no cell outline changes. Sig
 its full runs on that database, which ended SIGNOFF PASS. Figures that rest on the register files'
 typical-only Liberty view are estimates.
 
+The flow at the head of the repository holds a revision of release 1.4 that is not signed off (README,
+runs power3 to power6). It changes the outline to a die of 180.36 x 135.27 um with the same pin edges and
+bump pattern, and the clock tree. These notes describe release7 and will take the revision's figures only
+once it is released from a clean checkout.
+
 Outline and pins
 ----------------
 

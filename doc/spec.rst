@@ -643,7 +643,14 @@ weighs wire resistance. Run release1 routed 11,075.6 um2 of cells with 118.0 um2
 core, which with the macros is 13,066 um2 and 52.92%, outside the 0.5 points that the target allows. At
 54% the same content needs 24,197 um2, and the nearest 4:3 core is 166 steps, 179.28 x 134.46 um, at
 54.2%. With the same margins the die becomes 183.60 x 137.70 um (25,281.7 um2). This is the outline of
-the design from run release2 on.
+the design from run release2 to release 1.4 as released (run release7).
+
+The revision of release 1.4 takes tree and hold cells out (section Clock tree). Run power1 estimated its
+cells, taps and macros at the tree stage at 12,573 um2, which is 52.2% of the 166-step core and 54.1% of
+a core of 163 steps, 176.04 x 132.03 um. The flow takes that core, and the die becomes 180.36 x 135.27 um
+(24,397.3 um2). Runs power3 and power6 routed 54.24% and 54.36% on it (run power6: 10,646.8 um2 of cells,
+115.6 um2 of taps and the macros). The die stays under the limit of 25,300 um2, but it is no longer
+release 1.2's, which the limits file says later releases keep; the change stands in ``signoff/pending``.
 
 Placement
 ~~~~~~~~~
@@ -681,29 +688,30 @@ edges), with pins at least two tracks apart. The east pins keep 5 um below the a
    * - West
      - ``ld_*`` 210, ``sta_*`` 140, ``std_*`` 146
      - 496
-     - 125
-     - 0.252 (5.3 tracks)
-     - 38%
+     - 123
+     - 0.248 (5.2 tracks)
+     - 39%
    * - East
      - ``fwd_*`` 93, ``drn_*`` 237
      - 330
-     - 64 below the array
-     - 0.194 (4.0 tracks)
-     - 50%
+     - 62 below the array
+     - 0.188 (3.9 tracks)
+     - 51%
    * - South
      - ``clk``, ``rst_n``, ``cmt_*``, ``flush_*`` 25, ``s_axi_*`` 106
      - 131
-     - 157
-     - 1.20
+     - 154
+     - 1.18
      - 8%
    * - North
      - ``scan_*`` 34, ``tap_*`` 5
      - 39
-     - 83
+     - 81
      - 2.1
      - 5%
 
-Every edge fits on one layer, and the east edge, the tightest, keeps about half of its length free. ``clk``
+The lengths are those of release 1.4's 163-step core. Every edge fits on one layer, and the east edge,
+the tightest, keeps about half of its length free. ``clk``
 enters at the south-west corner, where the core's spine taps it.
 
 Clock tree
@@ -754,6 +762,29 @@ and ``axi_clk`` out, because there the divided clock takes the slow corner's lat
 the fast corner too. Four sessions then repair hold with one corner each, as sign-off times it: the
 flow's constraints at SS and at FF, then the shift mode's at SS and at FF, since shift times the core's
 ports against ``clk`` (``flow/scripts/cts_hold.tcl``).
+
+Release 1.4 changes the tree and the hold repair to take cells and clock power out.
+
+- The tree builder adds no dummy loads. They only slowed light branches (816 inverters in release 1.2),
+  and they switched every cycle.
+- The builder splits a gated net of fewer than 200 sinks until each leaf holds at most 15, so a 32-register
+  entry gate had a root buffer and four leaves of eight. A gated branch of at most 36 registers within
+  60 um (width and height together) is now driven from its root buffer alone.
+- A leaf buffer of at most 12 registers is a ``BUFx4f`` and one of at most 20 a ``BUFx6f``, both SLVT, in
+  place of ``BUFx12``. Without dummy loads and with smaller leaves, single leaves spread from 34 ps
+  before to 40 ps after the registers' mean (run power3), so a last step times every leaf that drives
+  registers alone at the three sizes, and gives it the smallest whose registers land within 8 ps of the
+  mean, or else the nearest, within 60 ps of clock slew at SS.
+- Scan inputs are held to 10 ps with the RVT ``HB4xp67`` delay cell, which the platform bars with the
+  other sub-x1 cells, and which holds a link as long as two or three ``BUFx2``. A scan link is a short
+  wire from QN to SI that routing barely changes (it took up to 6 ps in run power3). Every other endpoint
+  keeps ``BUFx2`` and the 15 ps margin, because a delay cell on a shared port net delayed endpoints
+  with no slack for it (runs power4 and power5). The tree step lists the scan inputs that may take delay
+  cells, those with 400 ps of setup slack at SS, room for two in series, and the one-corner sessions and
+  global route's repair read the list (``flow/scripts/hold_cells.tcl``).
+- From the floorplan on, repair may size a scan flop up to ``SDFHx4``. Synthesis still maps no scan flop.
+- Each register file's 64 write-mask pins, which are held high, share one tie cell, where the floorplan
+  step had given every pin its own.
 
 Power grid
 ~~~~~~~~~~
@@ -985,6 +1016,11 @@ register, as long as none of them then arrives after it. Hold is checked again a
 5 ps gets its capturing register and leaf buffer back. The clock gates, the register files' clock pins and
 the upper tree keep their cells, so the insertion delay does not grow. On run release7 the cells draw
 28.1 mW against 29.6 mW before (45.3 mW in all).
+
+The revised flow of release 1.4 (section Clock tree) takes the clock power at its cause. Its leaves are
+smaller, and no dummy load switches. With the same ECO its cells drew 26.18 mW in run power3, with the
+clock at 4.68 mW against 6.31 mW, and 26.88 mW in run power6, whose leaf balance, larger scan flops and
+hold buffers on functional paths gave some of it back. Neither run is signed off.
 
 Verification plan
 -----------------

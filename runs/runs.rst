@@ -206,7 +206,55 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 11,008
      - 179.28 x 134.46
 
+   * - power3
+     - as release7; tree without dummy loads, one-leaf gated branches within 50 um, leaf buffers by register count, delay cells at endpoints with 300 ps of setup slack, 163-step core
+     - GDS and threshold-voltage ECO; sign-off's power check only; power 26.18 mW without the register files
+     - +2.6 (func, SS, flow's report)
+     - 0.0
+     - +2.4 (func, FF, flow's report)
+     - 0
+     - 0 (router)
+     - 71,789 cells
+     - 10,618
+     - 176.04 x 132.03
+
+   * - power4
+     - as power3; scan flops sized by repair, one tie cell per register file's mask pins, one-leaf branches within 60 um
+     - global route, stopped (setup -6.5 ps at the tree stage)
+     - +13.6 (func, SS, global route)
+     - 0.0
+     - -1.1 (func, FF, global route)
+     - 0
+     - not routed
+     - 70,898 cells
+     - 10,584
+     - 176.04 x 132.03
+
+   * - power5
+     - as power4; leaf balance by arrival, delay cells at 400 ps of slack, scan inputs held to 10 ps
+     - tree stage, stopped (setup -42.2 ps)
+     - -42.2 (func, SS, tree)
+     - -42.2
+     - +10.0 (func, FF, tree)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - 176.04 x 132.03
+
+   * - power6
+     - as power5; delay cells on scan inputs only, SLVT setup step to 25 ps
+     - GDS, threshold-voltage ECO, full sign-off (not recorded); SIGNOFF FAIL (hold at FF, clock and data slew, gate-level simulation)
+     - +26.5 (func, SS, sign-off)
+     - 0.0
+     - -5.5 (shift, FF), sign-off
+     - 0
+     - 0 (router)
+     - 72,076 cells
+     - 10,647
+     - 176.04 x 132.03
+
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed), ``power2.rst`` (power recovery by threshold-voltage twins) and ``release7.rst`` (release 1.4), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
-``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png``, ``release3_layout.png`` and
-``release4_layout.png``.
+``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed), ``power2.rst`` (power recovery by threshold-voltage twins), ``release7.rst`` (release 1.4), ``power3.rst`` to ``power6.rst`` (the revised tree, hold repair and outline for release 1.4), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png``, ``release3_layout.png``,
+``release4_layout.png`` and ``power6_layout.png``.

@@ -8,41 +8,55 @@ the store queue. Store addresses and data sit in eight 64x64 two-port register-f
 
 ![Routed layout of release 1.2 (run release4), which releases 1.3 and 1.4 keep wire for wire: the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release4_layout.png)
 
-**Release 1.4 is signed off.** Release 1.4 is run release7 (`runs/release7.rst`). A clean clone of commit
-c6230fc with an empty build folder and an empty `HOME` ran `make signoff`, which rebuilt the design to GDS
-with every ECO stage, ran the full `signoff run` on the final database and then the project's own scripts,
-in 2 h 11 min 41 s and exited with status 0. The full run ended `SIGNOFF PASS lsq: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, and `make checks`, `make xcheck`, `make scan-shift`
-and `make mbist-netlist` passed. `make views`, `make model-compare` (pass at SS and FF), `make model-compare-fault` (the check failed on the moved arc, as it must) and
-`signoff run signoff/lsq.toml --release` followed on the same build, and the release run ended `SIGNOFF
-PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 15 min 27 s. This is the specification's definition of signed off. Its routed
-database is bit for bit release 1.2's and 1.3's (runs release4 to release6), and its final database, after
-the threshold-voltage ECO, is bit for bit run power2's. Release 1.3 was run release6 (`runs/release6.rst`,
-commit 34fc67e), and release 1.2 run release4 (commit 0b46575).
+**Release 1.4 is signed off at commit c6230fc; the flow at the head of `main` is not.** Release 1.4 is
+run release7 (`runs/release7.rst`). A clean clone of commit c6230fc with an empty build folder and an empty
+`HOME` ran `make signoff`, which rebuilt the design to GDS with every ECO stage, ran the full `signoff run`
+on the final database and then the project's own scripts, in 2 h 11 min 41 s and exited with status 0. The
+full run ended `SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+and `make checks`, `make xcheck`, `make scan-shift` and `make mbist-netlist` passed. `make views`, `make
+model-compare` (pass at SS and FF), `make model-compare-fault` (the check failed on the moved arc, as it
+must) and `signoff run signoff/lsq.toml --release` followed on the same build, and the release run ended
+`SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 15 min 27 s.
+This is the specification's definition of signed off. Its routed database is bit for bit release 1.2's
+and 1.3's (runs release4 to release6), and its final database, after the threshold-voltage ECO, is bit for
+bit run power2's. Release 1.3 was run release6 (`runs/release6.rst`, commit 34fc67e), and release 1.2 run
+release4 (commit 0b46575). To rebuild a release, check out its commit.
+
+Since commit c664cd0 the flow carries a revision of release 1.4 for its power and cell targets (runs
+power3 to power6, next section). Its last run, power6, ended `SIGNOFF FAIL`: hold at FF misses by 5.5 ps
+on one scan input fed from the `scan_in[12]` port, 59 register clock pins exceed the 60 ps clock slew at
+TT, 11 data pins exceed 0.32 ns at SS, and the gate-level simulation of the final netlist fails every test
+from its second random start state (an AXI valid or ready output high in reset). `make signoff` at the
+head of `main` therefore fails, and `runs/signoff.csv` still holds release 1.4's (run power2's) figures.
 
 The timing models are written from the flat block's own timing over a grid of drivers and loads, one
 corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
 passes at SS and at FF: at the interface specification's driver and load every port figure agrees with the
 flat block within 0.05 ps, and at another driver and load (BUFx3, 10 fF) within 1.4 ps. `make
 model-compare-fault` shows the check failing on a model with one hold arc moved 10 ps. `signoff/pending`
-holds only the three targets of release 1.4 that are not met (next paragraph), under keys of their own that the sign-off command does
-not judge. The RTL is frozen (section RTL freeze
+holds only the three targets of release 1.4 that are not met and the revised flow's smaller outline (next
+paragraphs), under keys of their own that the sign-off command does not judge. The RTL is frozen (section RTL freeze
 below). The specification and the interface specification are in `doc/`, with the design review in
 `doc/design_review.rst`, the power grid in `doc/grid.rst` and the integration notes in
 `doc/integration.rst`. Sign-off is the installed `signoff` command, which the project needs as a tool; only
 its `SIGNOFF PASS` counts as signed off.
 
-Release 1.4 takes power out of the block and keeps every target of the specification and the margins that release 1.4 sets (setup at least +20 ps at SS, hold no worse than +4.3 ps at FF). Run power1
-(`runs/power1.rst`) tried changes to the clock tree and the hold repair at the tree stage, and found that
-the fewer cells would leave the core at 52.2% against the 54% utilisation target unless the outline shrinks,
-which the limits forbid. Run power2 (`runs/power2.rst`) added a power-recovery step to the
-threshold-voltage ECO, which gives registers, data cells and early clock-tree leaves with timing to spare
-their RVT or LVT twins and changes no wire and no cell area. The standard cells' power at TT in the
-`workload` run falls from 29.55 mW to 28.12 mW (sign-off's `power_mw` from 46.77 to 45.34 mW), with setup
-+27.6 ps at SS and hold +8.5 ps at FF. The power target of 26.6 mW, the cell target of 71,000 and the
-hold-buffer target of 2,464 are not met and stand in `signoff/pending` with their best figures and what
-limits them: the changes that would meet them take out more cell area than the 54% utilisation of the kept
-outline allows.
+Release 1.4 takes power out of the block and keeps every target of the specification and the margins
+that release 1.4 sets (setup at least +20 ps at SS, hold no worse than +4.3 ps at FF). As released, a
+power-recovery step in the threshold-voltage ECO (run power2, `runs/power2.rst`) gives registers, data
+cells and early clock-tree leaves with timing to spare their RVT or LVT twins: the standard cells' power
+at TT in the `workload` run falls from 29.55 mW to 28.12 mW, with setup +27.6 ps at SS and hold +8.5 ps
+at FF, and the cells stay at 75,767.
+
+The revised flow changes the clock tree and the hold repair at their causes (run power1's analysis): no
+dummy loads, one leaf for small gated branches, smaller leaf buffers balanced by arrival, delay cells on
+scan inputs, scan flops that repair may size up, one tie cell for each register file's mask pins, and a
+core of 163 steps, which keeps the smaller design at the specification's 54% (die 24,397.3 um2 against
+25,281.7). Run power3 reached 26.18 mW and 71,789 cells but missed setup and hold; run power6 met setup
+(+26.5 ps) and drew 26.88 mW with 72,076 cells and 3,083 hold cells, and failed as said above. The power
+target of 26.6 mW, the cell target of 71,000 and the hold-buffer target of 2,464 stand in
+`signoff/pending` with their best figures, as does the smaller outline, since the limits file says that
+later releases keep release 1.2's.
 
 ## Targets and measured results
 
@@ -78,8 +92,8 @@ changed them.
 | memory test | March C- on all eight macros through the TAP | status 006, no failure | release7 final netlist, `make mbist-netlist` |
 | known outputs after reset | no control output unknown | all 12 control outputs known | release7, `make xcheck` |
 | power | reported | 45.3 mW at TT in the `workload` run, 17.2 mW of it the macros (release 1.2: 46.8 mW) | release7, sign-off |
-| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Not met, in `signoff/pending` | release7 (commit c6230fc), sign-off's `power_mw` less `macro_power_mw` |
-| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Not met, in `signoff/pending` | release7 (commit c6230fc), sign-off's `placed_cells` |
+| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Revised flow, not signed off: 26.18 mW (run power3, an earlier state of the revised flow), 26.88 mW (run power6, the flow of commit c664cd0). Not met, in `signoff/pending` | release7 (commit c6230fc), power3 and power6, sign-off's `power_mw` less `macro_power_mw` |
+| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Revised flow, not signed off: 71,789 and 1,933 (run power3), 72,076 and 3,083 (run power6). Not met, in `signoff/pending` | release7 (commit c6230fc), power3 and power6, sign-off's `placed_cells` |
 | timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.4 ps at BUFx3 and 10 fF, at SS and FF; pass | release7, `make model-compare` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run on the same build | release7 |
 
@@ -97,7 +111,7 @@ failing test, stated in its commit.
 | `make test` | the test command: `signoff run signoff/lsq.toml --only lock,design,bench,coverage,mutants` |
 | `make ci` | what `.ci/run` runs: the test command, beside it the flow through global placement (without its routability passes), then `signoff run --early` and the floorplan rules on that database |
 | `make synth floorplan place cts grt route final` | the flow stages, each saving its database under `build/flow/` and timing it in both modes, one corner a session; the tree stage repairs hold again one corner a session |
-| `make swap` | the threshold-voltage ECO on the routed database: slower twins of the same size on the hold paths below a 5 ps margin at FF, then SLVT twins on the setup paths below a 10 ps margin at SS, then RVT or LVT twins for power wherever setup keeps 25 ps at SS, no register arrives after its clock's latest and hold keeps 5 ps at FF, then the flow's final report and GDS in `build/flow/swap/`, the final database |
+| `make swap` | the threshold-voltage ECO on the routed database: slower twins of the same size on the hold paths below a 5 ps margin at FF, then SLVT twins on the setup paths below a 25 ps margin at SS (10 ps up to commit c6230fc), then RVT or LVT twins for power wherever setup keeps 25 ps at SS, no register arrives after its clock's latest and hold keeps 5 ps at FF, then the flow's final report and GDS in `build/flow/swap/`, the final database |
 | `make signoff` | the whole flow if needed, the full `signoff run` on the final database, then the project's own checks |
 | `make checks` | SLVT share, outline, clock insertion and skew, grid track share and bump pattern (`CHECK_DB`, default the final database) |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty timing models per corner written from the flat block's own timing, netlists, SPEF and SDC per mode |
