@@ -91,4 +91,6 @@ one tie cell per register file (runs power4 to power6).
 Not done
 --------
 
-No full sign-off run, no ``make checks`` and no clock-slew reading were made on this run.
+No full sign-off run, no ``make checks`` and no clock-slew reading were made on this run. After run
+power6's gate-level simulation failed, this run's final netlist was put through sign-off's gate-level
+simulation alone (``signoff run --only gatesim``), which passed 24 of 24.

@@ -144,9 +144,16 @@ Not met and not done
   margin for port and cross-clock paths at the tree stage, whose cost in cells was not measured.
 * The gate-level simulation of the final netlist failed every test with the second random start state
   (``seed2``): an AXI valid or ready output was high in reset at cycle 13. The same RTL passed it in
-  release 1.4 as released. The cause was not found in this session; ``make xcheck`` passed.
-* Clock slew at TT: 59 register clock pins over 60 ps, the worst on a load-CAM entry leaf. The leaf
-  steps judge slew at SS on placement estimates, which routing exceeded.
+  release 1.4 as released, and run power3's final netlist passed the same check afterwards
+  (``signoff run --only gatesim``, 24 of 24). Between the two runs lie the shared mask ties, the scan
+  flop sizes (``core_rst``, the core's reset register, became an ``SDFHx4``), the 60 um branch span, the
+  leaf balance, the delay cells on scan inputs alone and the 25 ps SLVT step. Which of them, or which
+  random start state alone, exposes the failure was not found; ``make xcheck`` passed on the netlist that
+  it reads.
+* Clock slew at TT: 59 register clock pins over 60 ps. The worst sits on
+  ``clkbuf_0_u_load_cam.g_entry[94].entry_clk``, the root buffer of a collapsed entry branch, which
+  drives 33 registers over 51 um: the leaf balance made it a ``BUFx6f`` by slew on placement estimates,
+  and the power step then gave it the RVT twin.
 * Data slew at SS: 11 pins over 0.32 ns (release7's worst was 0.3155 ns). Whether the power step's
   RVT twins caused them was not read.
 * Power 26.88 mW against 26.6 mW, 0.70 mW above run power3, of which 0.46 mW sequential and 0.26 mW
