@@ -147,9 +147,11 @@ Not met and not done
   release 1.4 as released, and run power3's final netlist passed the same check afterwards
   (``signoff run --only gatesim``, 24 of 24). Between the two runs lie the shared mask ties, the scan
   flop sizes (``core_rst``, the core's reset register, became an ``SDFHx4``), the 60 um branch span, the
-  leaf balance, the delay cells on scan inputs alone and the 25 ps SLVT step. Which of them, or which
-  random start state alone, exposes the failure was not found; ``make xcheck`` passed on the netlist that
-  it reads.
+  leaf balance, the delay cells on scan inputs alone and the 25 ps SLVT step. Two copies of power6's final
+  database with the scan flops set back to ``SDFHx1``, ``core_rst`` alone and all 291, failed the same way
+  (``signoff run --only gatesim -D stage=...``), so the flop sizes are not the cause. Which other change,
+  or which random start state alone, exposes the failure was not found; ``make xcheck`` passed on the
+  netlist that it reads.
 * Clock slew at TT: 59 register clock pins over 60 ps. The worst sits on
   ``clkbuf_0_u_load_cam.g_entry[94].entry_clk``, the root buffer of a collapsed entry branch, which
   drives 33 registers over 51 um: the leaf balance made it a ``BUFx6f`` by slew on placement estimates,
