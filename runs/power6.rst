@@ -149,9 +149,12 @@ Not met and not done
   flop sizes (``core_rst``, the core's reset register, became an ``SDFHx4``), the 60 um branch span, the
   leaf balance, the delay cells on scan inputs alone and the 25 ps SLVT step. Two copies of power6's final
   database with the scan flops set back to ``SDFHx1``, ``core_rst`` alone and all 291, failed the same way
-  (``signoff run --only gatesim -D stage=...``), so the flop sizes are not the cause. Which other change,
-  or which random start state alone, exposes the failure was not found; ``make xcheck`` passed on the
-  netlist that it reads.
+  (``signoff run --only gatesim -D stage=...``), so the flop sizes are not the cause. A third copy with
+  the 504 mask tie cells put back failed the same check from the first random start state instead of
+  the second. The failure therefore depends on the start state that each netlist gets: some power-up
+  states leave an AXI output high in reset at cycle 13 on this netlist. Whether a flow change made such
+  states possible, or the same states would fail release7's netlist too, and which registers decide it,
+  was not found. ``make xcheck`` passed on the netlist that it reads.
 * Clock slew at TT: 59 register clock pins over 60 ps. The worst sits on
   ``clkbuf_0_u_load_cam.g_entry[94].entry_clk``, the root buffer of a collapsed entry branch, which
   drives 33 registers over 51 um: the leaf balance made it a ``BUFx6f`` by slew on placement estimates,
