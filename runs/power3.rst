@@ -85,8 +85,8 @@ release 1.4's margins, setup of +20 ps at SS and hold no worse than +4.3 ps at F
   the flow bars every scan flop. 512 of the 575 ``TIEHI`` cells held a register file's mask pins, one
   each.
 
-What followed: the leaf balance step and 10 ps on scan inputs (run power6), the larger scan flops and
-one tie cell per register file (runs power4 to power6).
+What followed: the larger scan flops and one tie cell per register file (run power4 on), the leaf
+balance step and 10 ps on scan inputs (run power5 on).
 
 Not done
 --------
