@@ -26,8 +26,9 @@ Since commit c664cd0 the flow carries a revision of release 1.4 for its power an
 power3 to power6, next section). Its last run, power6, ended `SIGNOFF FAIL`: hold at FF misses by 5.5 ps
 on one scan input fed from the `scan_in[12]` port, 59 register clock pins exceed the 60 ps clock slew at
 TT, 11 data pins exceed 0.32 ns at SS, and the gate-level simulation of the final netlist fails every test
-from its second random start state (an AXI valid or ready output high in reset). `make signoff` at the
-head of `main` therefore fails, and `runs/signoff.csv` still holds release 1.4's (run power2's) figures.
+from one of its three random start states (an AXI valid or ready output high in reset), a failure that
+moves with the start state and whose cause was not found (`runs/power6.rst`). `make signoff` at the head
+of `main` therefore fails, and `runs/signoff.csv` still holds release 1.4's (run power2's) figures.
 
 The timing models are written from the flat block's own timing over a grid of drivers and loads, one
 corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
