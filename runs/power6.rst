@@ -155,6 +155,14 @@ Not met and not done
   states leave an AXI output high in reset at cycle 13 on this netlist. Whether a flow change made such
   states possible, or the same states would fail release7's netlist too, and which registers decide it,
   was not found. ``make xcheck`` passed on the netlist that it reads.
+* The same probe on release7's final database, the signed-off release 1.4, with 504 unconnected tie
+  cells added and nothing else changed, failed the same way from the first start state (12 tests; with
+  one added cell it passed 24 of 24). The weakness is therefore in release 1.4 as signed off as well,
+  and its passing gate-level run rested on the start states that its netlist happened to get. A reading
+  of the RTL, not checked by simulation, points at the AXI registers' synchronous reset on ``axi_clk``:
+  the divider stops ``axi_clk`` while both resets are asserted (``divider_stop`` in
+  ``rtl/lsq_clock_divider.sv``), so a register that powers up high may keep an AXI output high in reset
+  until an ``axi_clk`` edge reaches it.
 * Clock slew at TT: 59 register clock pins over 60 ps. The worst sits on
   ``clkbuf_0_u_load_cam.g_entry[94].entry_clk``, the root buffer of a collapsed entry branch, which
   drives 33 registers over 51 um: the leaf balance made it a ``BUFx6f`` by slew on placement estimates,

@@ -30,6 +30,13 @@ from one of its three random start states (an AXI valid or ready output high in 
 moves with the start state and whose cause was not found (`runs/power6.rst`). `make signoff` at the head
 of `main` therefore fails, and `runs/signoff.csv` still holds release 1.4's (run power2's) figures.
 
+A weakness of release 1.4 as signed off was found by a probe in the same session: its own final database,
+with 504 unconnected tie cells added and nothing else changed, fails sign-off's gate-level simulation
+from one random start state with the same error, an AXI valid or ready output high in reset
+(`runs/power6.rst`). Release 1.4's pass therefore rested on the start states that its netlist happened to
+get. The cause is not settled; a reading of the RTL points at the AXI registers' synchronous reset on an
+`axi_clk` that the divider stops while both resets are asserted. It is not yet mended.
+
 The timing models are written from the flat block's own timing over a grid of drivers and loads, one
 corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
 passes at SS and at FF: at the interface specification's driver and load every port figure agrees with the
