@@ -158,8 +158,11 @@ Not met and not done
 * The same probe on release7's final database, the signed-off release 1.4, with 504 unconnected tie
   cells added and nothing else changed, failed the same way from the first start state (12 tests; with
   one added cell it passed 24 of 24). The weakness is therefore in release 1.4 as signed off as well,
-  and its passing gate-level run rested on the start states that its netlist happened to get. A reading
-  of the RTL, not checked by simulation, points at the AXI registers' synchronous reset on ``axi_clk``:
+  and its passing gate-level run rested on the start states that its netlist happened to get. The RTL
+  has it too: the sign-off build's RTL bench binary, run by hand with Verilator's random initial values
+  (``+verilator+rand+reset+2 +verilator+seed+N +test=latency``), failed with the same error for 4 of 30
+  seeds (7, 12, 14 and 20). A reading of the RTL, not traced in a waveform, points at the AXI registers'
+  synchronous reset on ``axi_clk``:
   the divider stops ``axi_clk`` while both resets are asserted (``divider_stop`` in
   ``rtl/lsq_clock_divider.sv``), so a register that powers up high may keep an AXI output high in reset
   until an ``axi_clk`` edge reaches it.

@@ -34,8 +34,10 @@ A weakness of release 1.4 as signed off was found by a probe in the same session
 with 504 unconnected tie cells added and nothing else changed, fails sign-off's gate-level simulation
 from one random start state with the same error, an AXI valid or ready output high in reset
 (`runs/power6.rst`). Release 1.4's pass therefore rested on the start states that its netlist happened to
-get. The cause is not settled; a reading of the RTL points at the AXI registers' synchronous reset on an
-`axi_clk` that the divider stops while both resets are asserted. It is not yet mended.
+get. The RTL has the same weakness: the RTL bench run with Verilator's random initial values failed with
+the same error for 4 of 30 seeds. A reading of the RTL points at the AXI registers' synchronous reset on
+an `axi_clk` that the divider stops while both resets are asserted; the cause is not yet traced, and it is
+not mended.
 
 The timing models are written from the flat block's own timing over a grid of drivers and loads, one
 corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
