@@ -161,11 +161,13 @@ Not met and not done
   and its passing gate-level run rested on the start states that its netlist happened to get. The RTL
   has it too: the sign-off build's RTL bench binary, run by hand with Verilator's random initial values
   (``+verilator+rand+reset+2 +verilator+seed+N +test=latency``), failed with the same error for 4 of 30
-  seeds (7, 12, 14 and 20). A reading of the RTL, not traced in a waveform, points at the AXI registers'
-  synchronous reset on ``axi_clk``:
-  the divider stops ``axi_clk`` while both resets are asserted (``divider_stop`` in
-  ``rtl/lsq_clock_divider.sv``), so a register that powers up high may keep an AXI output high in reset
-  until an ``axi_clk`` edge reaches it.
+  seeds (7, 12, 14 and 20). A waveform of seed 7 (the same build with tracing, outside the repository)
+  shows the cause. Both resets are asserted from time 0, so ``divider_stop`` holds ``axi_clk`` stopped
+  until 13.9 ns, and ``s_axi_arready`` and ``s_axi_rvalid`` keep their power-up value 1 through the whole
+  reset. The first ``axi_clk`` edge, at 16.1 ns, clears them, but the bench checks the outputs just
+  before that edge, while the restart hold still keeps the AXI registers in reset. The AXI registers are
+  reset synchronously on ``axi_clk`` (no ASAP7 scan flop has an asynchronous reset), and nothing drives
+  the outputs low while that clock is stopped.
 * Clock slew at TT: 59 register clock pins over 60 ps. The worst sits on
   ``clkbuf_0_u_load_cam.g_entry[94].entry_clk``, the root buffer of a collapsed entry branch, which
   drives 33 registers over 51 um: the leaf balance made it a ``BUFx6f`` by slew on placement estimates,

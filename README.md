@@ -35,9 +35,11 @@ with 504 unconnected tie cells added and nothing else changed, fails sign-off's 
 from one random start state with the same error, an AXI valid or ready output high in reset
 (`runs/power6.rst`). Release 1.4's pass therefore rested on the start states that its netlist happened to
 get. The RTL has the same weakness: the RTL bench run with Verilator's random initial values failed with
-the same error for 4 of 30 seeds. A reading of the RTL points at the AXI registers' synchronous reset on
-an `axi_clk` that the divider stops while both resets are asserted; the cause is not yet traced, and it is
-not mended.
+the same error for 4 of 30 seeds. A waveform shows the cause: while both resets are asserted the divider
+holds `axi_clk` stopped, so the AXI registers, which are reset synchronously on `axi_clk`, keep their
+power-up values and can drive `s_axi_arready` and `s_axi_rvalid` high through the reset until the first
+`axi_clk` edge after it. This breaks the AXI rule that a subordinate holds its valid outputs low in reset.
+It is not mended; the mend is an RTL change.
 
 The timing models are written from the flat block's own timing over a grid of drivers and loads, one
 corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
