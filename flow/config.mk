@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(OBJECTS_DIR)/fakeregfile_64x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # The stock full-adder map (FAx1, HAxp5) is slow at SS, so adders are left to ABC's delay mapping.
@@ -80,6 +81,10 @@ export HOLD_SLACK_MARGIN = 15
 export LSQ_SCAN_HOLD_MARGIN = 10
 export LSQ_DELAY_CELL_SLACK = 400
 export LSQ_DELAY_CELL_PINS = $(RESULTS_DIR)/4_1_delay_cells.txt
+# Paths from input ports and between clk and axi_clk lost up to 18 ps of hold in routing (run power6).
+# The one-corner sessions after the tree repair them 15 ps beyond the margins above, so that they keep
+# the 4.3 ps that release 1.4 asks for at FF with a few picoseconds to spare.
+export LSQ_PORT_HOLD_ALLOWANCE = 15
 # Detailed routing cost the worst setup path about 20 ps after global route (run route6: -2.6 ps at
 # global route, -21.1 ps routed; run route7: +20.9 ps at global route, -2.1 ps routed), so setup is
 # repaired with a 30 ps margin.

@@ -151,6 +151,7 @@ define cts-hold
 	  LSQ_HOLD_MARGIN="$$($(FLOW_ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
 	  LSQ_SETUP_MARGIN="$$($(FLOW_ORFS) print-SETUP_SLACK_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
 	  LSQ_SCAN_HOLD_MARGIN="$$($(FLOW_ORFS) print-LSQ_SCAN_HOLD_MARGIN | sed -n 's/^[A-Z_]*: //p')" \
+	  LSQ_PORT_HOLD_ALLOWANCE="$$($(FLOW_ORFS) print-LSQ_PORT_HOLD_ALLOWANCE | sed -n 's/^[A-Z_]*: //p')" \
 	  LSQ_DELAY_CELL_PINS=$(FLOW_DIR)/4_1_delay_cells.txt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/cts_hold.tcl \
@@ -196,7 +197,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # registers, data cells and early clock-tree leaf buffers take their RVT twins wherever setup keeps
 # 25 ps at the slow corner, no register of a clock arrives after that clock's latest register before the
 # step, and hold keeps 5 ps at the fast corner; the swap, a fresh setup session and a hold session
-# run one corner each. The flow's own final steps then extract, report and stream the result in a
+# run one corner each. In run power6 the RVT twins alone took 11 data pins past 320 ps at SS and 59
+# register clock pins past 60 ps at TT, so a twin is given back where the pins that it drives pass
+# 300 ps at SS (data) or, in a session at the typical corner before the setup session, 57 ps (leaves). The flow's own final steps then extract, report and stream the result in a
 # folder of its own, and every later step (sign-off, checks, views) reads that database.
 SWAP_DIR := $(FLOW_DIR)/swap
 SWAP_SETUP_MARGIN := 25
@@ -204,6 +207,8 @@ SWAP_HOLD_MARGIN := 5
 SWAP_POWER_SETUP_MARGIN := 25
 SWAP_POWER_CLOCK_GUARD := 15
 SWAP_POWER_HOLD_MARGIN := 5
+SWAP_POWER_DATA_SLEW := 300
+SWAP_POWER_CLOCK_SLEW := 57
 SWAP_ECO = ECO_LIBS="$$($(FLOW_ORFS) print-$(2)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
   ECO_IN=$(3) ECO_OUT=$(4) ECO_SPEF=$(FLOW_DIR)/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(5) openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/$(1).tcl > $(SWAP_DIR)/logs/$(6).log 2>&1 \
@@ -234,13 +239,18 @@ $(SWAP_DIR)/5_setup.odb: $(SWAP_DIR)/5_hold.odb $(FLOW_DIR)/swap.inputs
 
 POWER_ECO_ENV = ECO_LIST=$(SWAP_DIR)/5_power.list ECO_SDC=flow/constraints/lsq_flow.sdc \
   ECO_SETUP_MARGIN=$(SWAP_POWER_SETUP_MARGIN) ECO_CLOCK_GUARD=$(SWAP_POWER_CLOCK_GUARD) \
-  ECO_HOLD_MARGIN=$(SWAP_POWER_HOLD_MARGIN)
+  ECO_HOLD_MARGIN=$(SWAP_POWER_HOLD_MARGIN) ECO_DATA_SLEW=$(SWAP_POWER_DATA_SLEW) \
+  ECO_CLOCK_SLEW=$(SWAP_POWER_CLOCK_SLEW)
 
 $(SWAP_DIR)/5_power_swap.odb: $(SWAP_DIR)/5_setup.odb $(FLOW_DIR)/swap.inputs
 	$(call SWAP_ECO,eco_power,SLOW,$<,$@,$(POWER_ECO_ENV) ECO_CORNER=slow ECO_STEP=swap,eco_power_swap)
 	grep '^eco_power:' $(SWAP_DIR)/logs/eco_power_swap.log
 
-$(SWAP_DIR)/5_power_setup.odb: $(SWAP_DIR)/5_power_swap.odb $(FLOW_DIR)/swap.inputs
+$(SWAP_DIR)/5_power_slew.odb: $(SWAP_DIR)/5_power_swap.odb $(FLOW_DIR)/swap.inputs
+	$(call SWAP_ECO,eco_power,TYPICAL,$<,$@,$(POWER_ECO_ENV) ECO_CORNER=typical ECO_STEP=slew,eco_power_slew)
+	grep '^eco_power:' $(SWAP_DIR)/logs/eco_power_slew.log
+
+$(SWAP_DIR)/5_power_setup.odb: $(SWAP_DIR)/5_power_slew.odb $(FLOW_DIR)/swap.inputs
 	$(call SWAP_ECO,eco_power,SLOW,$<,$@,$(POWER_ECO_ENV) ECO_CORNER=slow ECO_STEP=setup,eco_power_setup)
 	grep '^eco_power:' $(SWAP_DIR)/logs/eco_power_setup.log
 

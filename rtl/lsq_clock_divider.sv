@@ -13,6 +13,7 @@ module lsq_clock_divider (
   logic axi_released;       // s_axi_aresetn seen in clk
   logic divider_stop;
   logic gate_open;
+  logic gate_enable;
   logic hold_first_edge;
   logic phase_seen;         // last edge was an axi_clk edge, or the divider was stopped
   logic aresetn_seen;
@@ -43,16 +44,22 @@ module lsq_clock_divider (
 
   assign phase = gate_open;
 
+  // The gate also opens while the divider is stopped, so that the AXI registers, which are reset
+  // synchronously, see clock edges during the double reset and drive their valid and ready outputs
+  // low. Those edges come at the clk rate, but every AXI register then loads its reset value.
+  assign gate_enable = gate_open | divider_stop;
+
   lsq_clock_gate u_gate (
     .clk       (clk),
-    .enable    (gate_open),
+    .enable    (gate_enable),
     .scan_en   (scan_en),
     .gated_clk (axi_clk)
   );
 
   // RESTART HOLD
-  // Keeps the AXI registers in reset through the first two axi_clk edges after a stop, since
-  // they saw no edge while s_axi_aresetn was low if that reset is released first.
+  // Keeps the AXI registers in reset through the first two axi_clk edges after a stop. While the
+  // divider is stopped s_axi_aresetn may be released at any clk edge, outside its input budget, so
+  // the registers must not see the release until axi_clk runs at its own rate.
   always_ff @(posedge clk) begin
     if (divider_stop) begin
       axi_hold_rst <= 1'b1;

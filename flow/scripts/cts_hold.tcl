@@ -45,6 +45,27 @@ puts [format "cts_hold: %s before, worst setup %.1f ps, worst hold %.1f ps, tota
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
+# ROUTING ALLOWANCE
+# Paths from input ports and between clk and axi_clk lost 13 to 18 ps of hold from the tree stage to
+# the routed database in run power6, against at most 6 ps on scan links inside one clock, since their
+# clock arrivals move apart in routing. In this session they are repaired to LSQ_PORT_HOLD_ALLOWANCE
+# more: the inputs' minimum delays are lowered by it and the hold uncertainty between the two clocks
+# is raised by it above the 10 ps of the constraints.
+set allowance $::env(LSQ_PORT_HOLD_ALLOWANCE)
+set core [at_mean_arrival clk]
+set core_inputs [find_ports {ld_* sta_* std_* cmt_* flush_* drn_ready rst_n scan_*} input]
+if {[llength [get_clocks -quiet axi_clk]]} {
+  set axi [at_mean_arrival axi_clk]
+  set_input_delay {*}$axi -min [expr {-$allowance}] [find_ports s_axi_* input]
+  set_clock_uncertainty -hold [expr {10 + $allowance}] -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -hold [expr {10 + $allowance}] -from [get_clocks axi_clk] -to [get_clocks clk]
+} else {
+  set core_inputs [find_ports {ld_* sta_* std_* cmt_* flush_* drn_ready rst_n s_axi_* scan_*} input]
+}
+set_input_delay {*}$core -min [expr {-$allowance}] $core_inputs
+puts [format "cts_hold: %s with the routing allowance of %s ps, worst hold %.1f ps, total hold %.1f ps" $tag \
+  $allowance [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
 # REPAIR
 # Cells that exist now are locked, so that legalisation moves only the new and resized ones.
 set_dont_use $::env(LSQ_DONT_USE)

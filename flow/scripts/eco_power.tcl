@@ -7,6 +7,7 @@
 #        registers all arrive at least ECO_CLOCK_GUARD before the latest register of their clock,
 #        takes its RVT twin. Then the setup and insertion rounds below, after which each SLVT cell
 #        that they gave back tries its LVT twin under the same rounds.
+#  slew (typical): each swapped leaf buffer whose register clock pins pass ECO_CLOCK_SLEW is given back.
 #  setup (slow): a fresh session, whose constraints measure the port budgets on the changed tree as
 #        sign-off does. Setup rounds: each setup path below ECO_SETUP_MARGIN gets its swapped cells
 #        back, and the swapped leaf buffer of its launching register. Insertion rounds: a swapped leaf
@@ -216,6 +217,37 @@ proc insertion_rounds {latest} {
   }
 }
 
+# A weaker twin can push the slew at the pins that it drives past sign-off's limits, 320 ps at data
+# pins (the Liberty limit, at SS) and 60 ps at register clock pins (at TT). Each swapped cell of the
+# given kinds whose output reaches a pin above the limit (ps) is given back.
+proc slew_round {kinds limit} {
+  set back 0
+  dict for {name entry} $::swapped {
+    if {[lindex $entry 1] ni $kinds} {
+      continue
+    }
+    set output [[$::block findInst $name] getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      incr back [give_back $name]
+    }
+  }
+  puts [format "eco_power: slew round, %d %s given back above %.1f ps" $back [join $kinds " and "] $limit]
+  return $back
+}
+
 if {$step ne "swap"} {
   set list [open $::env(ECO_LIST)]
   foreach line [split [read $list] "\n"] {
@@ -309,6 +341,7 @@ switch $step {
       $inst swapMaster $twin
     }
     puts [format "eco_power: swapped %s, worst setup %.1f ps" [count_kinds] [worst max]]
+    while {[slew_round {data register} $::env(ECO_DATA_SLEW)] > 0} {}
     setup_rounds $::env(ECO_SETUP_MARGIN)
     insertion_rounds $latest
 
@@ -331,8 +364,12 @@ switch $step {
       incr tries
     }
     puts [format "eco_power: %d SLVT cells given back try LVT, worst setup %.1f ps" $tries [worst max]]
+    while {[slew_round {data register} $::env(ECO_DATA_SLEW)] > 0} {}
     setup_rounds $::env(ECO_SETUP_MARGIN)
     insertion_rounds $latest
+  }
+  slew {
+    while {[slew_round {leaf} $::env(ECO_CLOCK_SLEW)] > 0} {}
   }
   setup {
     setup_rounds $::env(ECO_SETUP_MARGIN)
