@@ -702,13 +702,15 @@ Both resets
 ~~~~~~~~~~~
 
 While ``rst_n`` and ``s_axi_aresetn`` are both asserted, with ``s_axi_aresetn`` seen in the ``clk`` domain
-through a two-flop synchroniser, the clock divider is initialised: ``axi_clk`` is held low and
-``s_axi_phase`` is 0. When either is released, ``axi_clk`` restarts. The AXI registers are held in reset at
-the first two rising edges of ``axi_clk`` after the restart, so that they are reset whichever reset is
-released first, and they leave reset at the third. As after an AXI reset alone, the ready outputs are
-registered at the edge that ends the reset, so the first edge that can accept a request is the fourth
-rising edge after the restart. If ``s_axi_aresetn`` is first sampled high later, at edge A, the first
-accepting edge is the one after A. The outside finds the restart on ``s_axi_phase``.
+through a two-flop synchroniser, the clock divider is initialised: ``s_axi_phase`` is 0, and ``axi_clk``
+follows ``clk`` so that the AXI registers are reset and their valid and ready outputs are low from the third
+``clk`` edge after both are asserted at the latest. When either is released, the divided ``axi_clk``
+restarts. The AXI registers are held in reset at the first two rising edges of ``axi_clk`` after the
+restart, so that they are reset whichever reset is released first, and they leave reset at the third. As
+after an AXI reset alone, the ready outputs are registered at the edge that ends the reset, so the first
+edge that can accept a request is the fourth rising edge after the restart. If ``s_axi_aresetn`` is first
+sampled high later, at edge A, the first accepting edge is the one after A. The outside finds the restart on
+``s_axi_phase``.
 
 Test reset
 ~~~~~~~~~~

@@ -471,7 +471,8 @@ Clocks, resets and modes
      - 1.111 ns ``func``, 10 ns ``shift``
      - Insertion at most 350 ps, skew at most 80 ps
    * - ``axi_clk``
-     - ``u_clock_divider/u_gate/u_icg``, enabled every other cycle
+     - ``u_clock_divider/u_gate/u_icg``, enabled every other cycle, and in every cycle while both resets
+       stop the divider
      - 2.222 ns
      - Generated divide-by-2 clock on the gate output, insertion at most 420 ps
    * - ``tap_tck``
@@ -501,6 +502,13 @@ one cycle sooner (interface specification, section Resets). The AXI registers ar
 one domain's reset alone, since a divider held by ``rst_n`` would either stop ``axi_clk`` or pass every
 ``clk`` edge to registers timed for 2.222 ns.
 
+While both resets stop the divider, its gate passes every ``clk`` edge, and ``s_axi_phase`` stays 0. The
+AXI registers are reset synchronously, so without these edges they would keep their power-up values
+through the reset, and ``s_axi_arready`` or ``s_axi_rvalid`` could be high in it. At the ``clk`` rate every
+AXI register loads its reset value, because the divider's hold is set from the first stopped cycle and
+keeps the reset asserted however ``s_axi_aresetn`` moves, so no path is timed at that rate. The first edge
+after the stop begins comes as early as one ``clk`` period after the last divided edge.
+
 The TAP's flops are ``DFFASRHQN`` cells, kept out of the scan chains and cleared directly by ``tap_trst_n``.
 Their release is not synchronised, so that no TMS bit after the release is lost, and TMS held high across
 the release keeps it safe. The memory-test engine and its synchronisers take their reset from ``tap_trst_n``
@@ -524,7 +532,7 @@ Crossings
      - Held data, qualified by synchronised ``DONE`` and ``BUSY``.
    * - ``s_axi_aresetn`` to the divider
      - ``axi_clk`` to ``clk``
-     - Two-flop synchroniser. ``axi_clk`` may be stopped when it changes.
+     - Two-flop synchroniser. The divider may be stopped when it changes.
    * - ``tap_trst_n`` to the memory-test engine
      - Port to ``clk``
      - ``lsq_reset_sync``.

@@ -7,6 +7,7 @@ module lsq_xcheck_tb;
   localparam int  RESET_CYCLES = 8;
   localparam int  IDLE_CYCLES  = 64;
   localparam int  OUTPUTS      = 12;
+  localparam int  AXI_RESET_CYCLE = 3;  // first cycle whose axi_clk edge is certain in reset
 
   // CLOCK AND RESETS
   logic clk = 1'b0;
@@ -86,9 +87,9 @@ module lsq_xcheck_tb;
 
   // CONTROL OUTPUTS
   // The core group, s_axi_phase and tap_tdo are checked from the first cycle in which the core
-  // accepts a transfer. The AXI handshake outputs come from flops on axi_clk, which stands still
-  // while both resets are asserted, so they are checked from the third axi_clk rising edge after
-  // the restart, where the AXI registers leave reset and the first accepting AXI cycle begins.
+  // accepts a transfer. The AXI handshake outputs must be exactly 0 from AXI_RESET_CYCLE through
+  // the restart hold, and known from the third axi_clk rising edge after the restart, where the
+  // AXI registers leave reset and the first accepting AXI cycle begins.
   string name [OUTPUTS] = '{"fwd_chk_valid", "fwd_valid", "fwd_squash_valid", "drn_valid",
                             "cmt_release", "s_axi_phase", "tap_tdo", "s_axi_awready",
                             "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid"};
@@ -111,6 +112,43 @@ module lsq_xcheck_tb;
     endcase
   endfunction
 
+  function automatic logic low(input int index);
+    case (index)
+      7:       return s_axi_awready === 1'b0;
+      8:       return s_axi_wready === 1'b0;
+      9:       return s_axi_bvalid === 1'b0;
+      10:      return s_axi_arready === 1'b0;
+      default: return s_axi_rvalid === 1'b0;
+    endcase
+  endfunction
+
+  // STOPPED POWER-UP STATE
+  // With every flop at X, Icarus takes the else branch of the divider's gate register and treats the
+  // first X edge of axi_clk as a rising edge, so the AXI registers are reset whatever the divider does.
+  // The run with +power_up=stopped therefore starts the divider stopped, with its gate closed, and the
+  // AXI handshake flops high, which is a state the silicon can power up in.
+  initial begin
+    if ($test$plusargs("power_up=stopped")) begin
+      force dut.core_rst = 1'b1;
+      force dut.u_clock_divider.u_aresetn_sync.first_stage = 1'b0;
+      force dut.u_clock_divider.u_aresetn_sync.sync_out = 1'b0;
+      force dut.u_clock_divider.gate_open = 1'b0;
+      force dut.u_axi_regs.s_axi_awready = 1'b1;
+      force dut.u_axi_regs.s_axi_bvalid = 1'b1;
+      force dut.u_axi_regs.s_axi_arready = 1'b1;
+      force dut.u_axi_regs.s_axi_rvalid = 1'b1;
+      #0.1;
+      release dut.core_rst;
+      release dut.u_clock_divider.u_aresetn_sync.first_stage;
+      release dut.u_clock_divider.u_aresetn_sync.sync_out;
+      release dut.u_clock_divider.gate_open;
+      release dut.u_axi_regs.s_axi_awready;
+      release dut.u_axi_regs.s_axi_bvalid;
+      release dut.u_axi_regs.s_axi_arready;
+      release dut.u_axi_regs.s_axi_rvalid;
+    end
+  end
+
   // RESET SEQUENCE
   // tap_trst_n is pulsed with tap_tck parked low, so only its asynchronous clear can set the TAP.
   initial begin
@@ -129,17 +167,45 @@ module lsq_xcheck_tb;
   int unknown [OUTPUTS];
   int first_unknown [OUTPUTS];
   int axi_edges;
+  int held_reset [OUTPUTS];         // samples in reset that must be exactly 0
+  int held_restart [OUTPUTS];       // samples in the restart hold that must be exactly 0
+  int not_low [OUTPUTS];
+  int first_not_low [OUTPUTS];
 
   initial begin
     int failures;
+    int low_failures;
     string first;
 
     for (int i = 0; i < OUTPUTS; i++) begin
       checked[i] = 0;
       unknown[i] = 0;
       first_unknown[i] = -1;
+      held_reset[i] = 0;
+      held_restart[i] = 0;
+      not_low[i] = 0;
+      first_not_low[i] = -1;
     end
     axi_edges = 0;
+
+    // AXI OUTPUTS IN RESET
+    // Cycle n begins at the n-th rising edge of clk. The reset register and the two-flop
+    // synchroniser give a known divider_stop from edge 2, and the gate's latch passes it in the
+    // low phase that follows, so edge 3 is the first axi_clk edge that the RTL guarantees.
+    for (int cycle = 1; cycle <= RESET_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (cycle >= AXI_RESET_CYCLE) begin
+        for (int i = FIRST_AXI; i < OUTPUTS; i++) begin
+          held_reset[i]++;
+          if (!low(i)) begin
+            not_low[i]++;
+            if (first_not_low[i] < 0) begin
+              first_not_low[i] = cycle;
+            end
+          end
+        end
+      end
+    end
 
     // rst_n is first sampled high at the next edge, and the core accepts from the cycle after it.
     wait (rst_n);
@@ -154,6 +220,14 @@ module lsq_xcheck_tb;
             unknown[i]++;
             if (first_unknown[i] < 0) begin
               first_unknown[i] = cycle;
+            end
+          end
+        end else begin
+          held_restart[i]++;
+          if (!low(i)) begin
+            not_low[i]++;
+            if (first_not_low[i] < 0) begin
+              first_not_low[i] = RESET_CYCLES + cycle;
             end
           end
         end
@@ -176,11 +250,35 @@ module lsq_xcheck_tb;
       end
     end
 
-    if (failures == 0) begin
-      $display("XCHECK PASS: %0d control outputs known in every cycle of the idle window", OUTPUTS);
+    // HELD LOW THROUGH RESET AND RESTART
+    // Every cycle from AXI_RESET_CYCLE to the end of reset must be sampled, and at least one cycle
+    // of the restart hold, or the check has looked at nothing.
+    low_failures = 0;
+    $display("%-18s %8s %8s %8s %14s", "output", "reset", "restart", "not 0", "first not 0");
+    for (int i = FIRST_AXI; i < OUTPUTS; i++) begin
+      first = "-";
+      if (first_not_low[i] >= 0) begin
+        first = $sformatf("cycle %0d", first_not_low[i]);
+      end
+      $display("%-18s %8d %8d %8d %14s", name[i], held_reset[i], held_restart[i], not_low[i], first);
+      if (not_low[i] > 0 || held_reset[i] < 1 || held_reset[i] < RESET_CYCLES - AXI_RESET_CYCLE + 1
+          || held_restart[i] < 1) begin
+        low_failures++;
+      end
+    end
+
+    if (failures == 0 && low_failures == 0) begin
+      $display("XCHECK PASS: %0d control outputs known in every cycle of the idle window, %0d AXI outputs at 0 from cycle %0d to the first accepting AXI cycle",
+               OUTPUTS, OUTPUTS - FIRST_AXI, AXI_RESET_CYCLE);
       $finish;
     end
-    $display("XCHECK FAIL: %0d of %0d control outputs unknown or not checked after reset", failures, OUTPUTS);
+    if (failures > 0) begin
+      $display("XCHECK FAIL: %0d of %0d control outputs unknown or not checked after reset", failures, OUTPUTS);
+    end
+    if (low_failures > 0) begin
+      $display("XCHECK FAIL: %0d of %0d AXI outputs not 0 or not checked in reset and restart", low_failures,
+               OUTPUTS - FIRST_AXI);
+    end
     $fatal(1);
   end
 

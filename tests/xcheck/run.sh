@@ -28,13 +28,20 @@ if [[ $status -ne 0 || ! -f $out/xcheck.vvp ]]; then
 fi
 
 # SIMULATE
-status=0
-vvp -n "$out/xcheck.vvp" > "$out/xcheck.log" 2>&1 || status=$?
-grep -v -e '^VCD' -e '\$finish called' "$out/xcheck.log"
-if grep -q '^ERROR' "$out/xcheck.log"; then
-  echo "XCHECK FAIL: an RTL assertion fired"
-  exit 1
-fi
-if [[ $status -ne 0 ]] || ! grep -q '^XCHECK PASS' "$out/xcheck.log"; then
-  exit 1
-fi
+# Every flop starts at X in the first run. The second starts the divider stopped and the AXI
+# handshake flops high, which X alone cannot show in Icarus.
+failed=0
+for run in unknown stopped; do
+  log=$out/xcheck_$run.log
+  status=0
+  vvp -n "$out/xcheck.vvp" +power_up=$run > "$log" 2>&1 || status=$?
+  echo "power-up state: $run"
+  grep -v -e '^VCD' -e '\$finish called' "$log"
+  if grep -q '^ERROR' "$log"; then
+    echo "XCHECK FAIL: an RTL assertion fired"
+    failed=1
+  elif [[ $status -ne 0 ]] || ! grep -q '^XCHECK PASS' "$log"; then
+    failed=1
+  fi
+done
+exit $failed
