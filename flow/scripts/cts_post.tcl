@@ -60,9 +60,12 @@ estimate_parasitics -placement
 # GATED BRANCHES OF ONE LEAF
 # The tree builder splits a gated net of fewer than 200 sinks until a leaf holds at most 15, so a
 # 32-register entry gate got a root buffer and four leaf buffers of about eight registers each. A
-# gated branch of at most 36 registers within 60 um (width and height together) is driven from its
+# gated branch of at most 36 registers within 50 um (width and height together) is driven from its
 # root buffer alone, as the sink clusters of the ungated tree already drive up to 30 (92 branches
-# within 50 um in run power3, 115 within 60 um in run power4).
+# within 50 um in run power3). Branches of up to 60 um were taken in runs power4 to power7, and the
+# only register clock pins over 60 ps at TT in the routed runs power6 and power7 sat on such branches
+# of 51 and 56 um (75.7 ps from a BUFx12 in power7), while the 105 branches within 50 um in power7
+# stayed within 54.5 ps.
 set collapsed 0
 set removed 0
 foreach inst [$block getInsts] {
@@ -109,7 +112,7 @@ foreach inst [$block getInsts] {
   set ys [lmap sink $registers { lindex [[$sink getInst] getLocation] 1 }]
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {$span > 60} {
+  if {$span > 50} {
     continue
   }
   foreach sink $registers {
