@@ -10,8 +10,9 @@
 #  slew (typical): each swapped leaf buffer whose register clock pins pass ECO_CLOCK_SLEW is given back.
 #  setup (slow): a fresh session, whose constraints measure the port budgets on the changed tree as
 #        sign-off does. Setup rounds: each setup path below ECO_SETUP_MARGIN gets its swapped cells
-#        back, and the swapped leaf buffer of its launching register. Insertion rounds: a swapped leaf
-#        whose registers now arrive after the latest register of their clock before the ECO is given back.
+#        back, the leaf buffers of its launching and capturing registers included. Insertion rounds:
+#        a swapped leaf whose registers now arrive after the latest register of their clock before
+#        the ECO is given back.
 #  hold (fast): each hold path below ECO_HOLD_MARGIN gets back its capturing register and that
 #        register's leaf buffer, if they were swapped. Slower data cells only add to hold.
 # Each session reads and writes ECO_LIST, the swapped cells with their first masters and kinds; the
@@ -160,8 +161,12 @@ proc count_kinds {} {
   }] ", "]
 }
 
-# Each setup path below the margin gives back its swapped cells and the swapped leaf buffer of its
-# launching register.
+# Each setup path below the margin gives back its swapped cells, with the launching register's leaf
+# buffer among them, and the capturing register's leaf buffer. A path's pins run from its endpoint
+# back through the launching register and its clock tree to the clock's source, so the first
+# instance on it is the capturing register. Without the capturing leaf the setup session on run
+# power7's routed database ended at 15.2 ps instead of 19.0 ps, on input-port paths with no swapped
+# cell of their own, so it is kept although a later capture alone would help setup.
 proc setup_rounds {margin} {
   for {set round 1} {$round <= 20} {incr round} {
     set back 0
@@ -384,11 +389,11 @@ switch $step {
       set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 4 \
                    -slack_max $margin]
       foreach path_end $paths {
-        set last [lindex [[$path_end path] pins] end]
-        if {[$last is_top_level_port]} {
+        set endpoint [[$path_end vertex] pin]
+        if {[$endpoint is_top_level_port]} {
           continue
         }
-        set name [[sta::sta_to_db_inst [$last instance]] getName]
+        set name [[sta::sta_to_db_inst [$endpoint instance]] getName]
         incr back [give_back $name]
         set inst [$block findInst $name]
         if {$inst ne "NULL"} {

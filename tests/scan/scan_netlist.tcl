@@ -31,7 +31,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       incr flops
       incr inversions
       set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* $cell]} {
+    } elseif {[string match BUF* $cell] || [string match HB*xp67_* $cell]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match INV* $cell]} {
       incr inversions

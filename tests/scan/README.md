@@ -5,7 +5,7 @@ comes out of `scan_out` with what went into `scan_in`. It covers the chains that
 global placement, which sign-off does not trace.
 
 The netlist is written from the placed database with OpenROAD. The same session follows each chain back
-from its `scan_out` port through buffers, inverters and the `SI` pins of the scanned flops to its
+from its `scan_out` port through buffers, the `HB` delay cells, inverters and the `SI` pins of the scanned flops to its
 `scan_in` port, and records the chain's length and whether it inverts. ASAP7's `SDFHx1` has only a `QN`
 output, so every flop inverts, and a chain with an odd number of flops and inverters returns the pattern
 inverted. The trace fails if a chain meets any other cell, reaches a flop twice or ends on an undriven
