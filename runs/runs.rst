@@ -254,7 +254,31 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 10,647
      - 176.04 x 132.03
 
+   * - power7
+     - as power6; AXI reset mend, 15 ps routing allowance for port hold, slew guards in the power step
+     - GDS, threshold-voltage ECO, full sign-off (not recorded); SIGNOFF FAIL (clock slew on one branch)
+     - +19.0 (func, SS, sign-off)
+     - 0.0
+     - +2.9 (func, FF), sign-off
+     - 0
+     - 0 (router)
+     - 72,687 cells
+     - 10,617
+     - 176.04 x 132.03
+
+   * - power8
+     - as power7; collapsed branches within 50 um, the power step's hold give-back mended
+     - GDS, threshold-voltage ECO, full sign-off recorded; SIGNOFF PASS
+     - +25.6 (func, SS, sign-off)
+     - 0.0
+     - +5.1 (func, FF), sign-off
+     - 0
+     - 0 (router)
+     - 72,629 cells
+     - 10,618
+     - 176.04 x 132.03
+
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed), ``power2.rst`` (power recovery by threshold-voltage twins), ``release7.rst`` (release 1.4), ``power3.rst`` to ``power6.rst`` (the revised tree, hold repair and outline for release 1.4), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed), ``power2.rst`` (power recovery by threshold-voltage twins), ``release7.rst`` (release 1.4), ``power3.rst`` to ``power8.rst`` (the revised tree, hold repair, outline and AXI reset mend for release 1.4), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
 ``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png``, ``release3_layout.png``,
-``release4_layout.png`` and ``power6_layout.png``.
+``release4_layout.png``, ``power6_layout.png`` and ``power8_layout.png``.

@@ -8,38 +8,35 @@ the store queue. Store addresses and data sit in eight 64x64 two-port register-f
 
 ![Routed layout of release 1.2 (run release4), which releases 1.3 and 1.4 keep wire for wire: the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release4_layout.png)
 
-**Release 1.4 is signed off at commit c6230fc; the flow at the head of `main` is not.** Release 1.4 is
-run release7 (`runs/release7.rst`). A clean clone of commit c6230fc with an empty build folder and an empty
-`HOME` ran `make signoff`, which rebuilt the design to GDS with every ECO stage, ran the full `signoff run`
-on the final database and then the project's own scripts, in 2 h 11 min 41 s and exited with status 0. The
-full run ended `SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-and `make checks`, `make xcheck`, `make scan-shift` and `make mbist-netlist` passed. `make views`, `make
-model-compare` (pass at SS and FF), `make model-compare-fault` (the check failed on the moved arc, as it
-must) and `signoff run signoff/lsq.toml --release` followed on the same build, and the release run ended
-`SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 15 min 27 s.
-This is the specification's definition of signed off. Its routed database is bit for bit release 1.2's
-and 1.3's (runs release4 to release6), and its final database, after the threshold-voltage ECO, is bit for
-bit run power2's. Release 1.3 was run release6 (`runs/release6.rst`, commit 34fc67e), and release 1.2 run
-release4 (commit 0b46575). To rebuild a release, check out its commit.
+**Release 1.4 as signed off is still run release7 at commit c6230fc. The head of `main` carries its
+revision, which passed the full sign-off in run power8 and is being released from a clean checkout
+(run release8).** Release 1.4 was run release7 (`runs/release7.rst`): a clean clone of commit c6230fc
+with an empty build folder and an empty `HOME` ran `make signoff`, `make views`, `make model-compare` and
+`signoff run signoff/lsq.toml --release`, each with `SIGNOFF PASS` or a pass. Release 1.3 was run
+release6 (commit 34fc67e), and release 1.2 run release4 (commit 0b46575). To rebuild a release, check
+out its commit.
 
-Since commit c664cd0 the flow carries a revision of release 1.4 for its power and cell targets (runs
-power3 to power6, next section). Its last run, power6, ended `SIGNOFF FAIL`: hold at FF misses by 5.5 ps
-on one scan input fed from the `scan_in[12]` port, 59 register clock pins exceed the 60 ps clock slew at
-TT, 11 data pins exceed 0.32 ns at SS, and the gate-level simulation of the final netlist fails every test
-from one of its three random start states (an AXI valid or ready output high in reset), a failure that
-moves with the start state and whose cause was not found (`runs/power6.rst`). `make signoff` at the head
-of `main` therefore fails, and `runs/signoff.csv` still holds release 1.4's (run power2's) figures.
+A weakness of release 1.4 as signed off was found by a probe and is mended at the head of `main`
+(commit 5752f32). While both resets were asserted, the clock divider held `axi_clk` stopped, so the AXI
+registers, which are reset synchronously on `axi_clk`, kept their power-up values, and `s_axi_arready` or
+`s_axi_rvalid` could stay high through the reset. The sign-off build's RTL bench, run by hand with
+Verilator's random initial values over 30 seeds, failed 48 of its 360 runs with `AXI valid or ready high
+in reset`, and release7's own final database with 504 unconnected tie cells added failed sign-off's
+gate-level simulation the same way; release7's pass had rested on the start states that its netlist
+happened to get. The divider's gate is now also enabled while both resets stop the divider, so the AXI
+registers load their reset values at the `clk` rate (specification, section Resets). With the mend the
+same 360 runs pass, and `make xcheck` holds the five AXI handshake outputs at 0 from the third `clk` edge
+of the double reset, failing on the old divider from a stopped power-up state (`tests/xcheck/README.md`).
 
-A weakness of release 1.4 as signed off was found by a probe in the same session: its own final database,
-with 504 unconnected tie cells added and nothing else changed, fails sign-off's gate-level simulation
-from one random start state with the same error, an AXI valid or ready output high in reset
-(`runs/power6.rst`). Release 1.4's pass therefore rested on the start states that its netlist happened to
-get. The RTL has the same weakness: the RTL bench run with Verilator's random initial values failed with
-the same error for 4 of 30 seeds. A waveform shows the cause: while both resets are asserted the divider
-holds `axi_clk` stopped, so the AXI registers, which are reset synchronously on `axi_clk`, keep their
-power-up values and can drive `s_axi_arready` and `s_axi_rvalid` high through the reset until the first
-`axi_clk` edge after it. This breaks the AXI rule that a subordinate holds its valid outputs low in reset.
-It is not mended; the mend is an RTL change.
+Run power8 (`runs/power8.rst`) is the flow of commit f34ef85, built in a clone of its own. Its full
+sign-off run ended `SIGNOFF PASS lsq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults, record` (the clone had no lock folder beside it, and the run recorded `runs/signoff.csv`), with
+setup +25.6 ps at SS, hold +5.1 ps at FF, clock slew 57.0 ps at TT, 72,629 cells of which 3,362 hold
+cells, and 26.70 mW of standard-cell power at TT in the `workload` run. Against release7 that is 1.42 mW
+less power and 3,138 fewer cells, on a die of 24,397.3 um2 instead of 25,281.7 um2. Runs power3 to power7
+(`runs/`) led there: power7 failed on one collapsed clock branch of 56 um with 75.7 ps of clock slew,
+and the power step's hold session was found never to have given anything back. Until run release8 is
+recorded, `make signoff` at the head of `main` has been run only in run power8's clone.
 
 The timing models are written from the flat block's own timing over a grid of drivers and loads, one
 corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
@@ -61,13 +58,13 @@ at TT in the `workload` run falls from 29.55 mW to 28.12 mW, with setup +27.6 ps
 at FF, and the cells stay at 75,767.
 
 The revised flow changes the clock tree and the hold repair at their causes (run power1's analysis): no
-dummy loads, one leaf for small gated branches, smaller leaf buffers balanced by arrival, delay cells on
-scan inputs, scan flops that repair may size up, one tie cell for each register file's mask pins, and a
-core of 163 steps, which keeps the smaller design at the specification's 54% (die 24,397.3 um2 against
-25,281.7). Run power3 reached 26.18 mW and 71,789 cells but missed setup and hold; run power6 met setup
-(+26.5 ps) and drew 26.88 mW with 72,076 cells and 3,083 hold cells, and failed as said above. The power
-target of 26.6 mW, the cell target of 71,000 and the hold-buffer target of 2,464 stand in
-`signoff/pending` with their best figures, as does the smaller outline, since the limits file says that
+dummy loads, one leaf for small gated branches (within 50 um), smaller leaf buffers balanced by arrival,
+delay cells on scan inputs, scan flops that repair may size up, one tie cell for each register file's
+mask pins, a 15 ps routing allowance in the hold repair of port and `clk`-to-`axi_clk` paths, slew
+guards in the power step, and a core of 163 steps, which keeps the smaller design at the specification's
+54% (die 24,397.3 um2 against 25,281.7). The power target of 26.6 mW (best signed-off figure 26.70 mW,
+run power8), the cell target of 71,000 (72,629) and the hold-buffer target of 2,464 (3,362) stand in
+`signoff/pending` with what limits them, as does the smaller outline, since the limits file says that
 later releases keep release 1.2's.
 
 ## Targets and measured results
@@ -104,8 +101,8 @@ changed them.
 | memory test | March C- on all eight macros through the TAP | status 006, no failure | release7 final netlist, `make mbist-netlist` |
 | known outputs after reset | no control output unknown | all 12 control outputs known | release7, `make xcheck` |
 | power | reported | 45.3 mW at TT in the `workload` run, 17.2 mW of it the macros (release 1.2: 46.8 mW) | release7, sign-off |
-| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Revised flow, not signed off: 26.18 mW (run power3, an earlier state of the revised flow), 26.88 mW (run power6, the flow of commit c664cd0). Not met, in `signoff/pending` | release7 (commit c6230fc), power3 and power6, sign-off's `power_mw` less `macro_power_mw` |
-| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Revised flow, not signed off: 71,789 and 1,933 (run power3), 72,076 and 3,083 (run power6). Not met, in `signoff/pending` | release7 (commit c6230fc), power3 and power6, sign-off's `placed_cells` |
+| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Revised flow, not signed off: 26.18 mW (run power3, an earlier state of the revised flow), 26.88 mW (run power6, the flow of commit c664cd0); signed off in run power8 (commit f34ef85, not yet released): 26.70 mW. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `power_mw` less `macro_power_mw` |
+| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Revised flow, not signed off: 71,789 and 1,933 (run power3), 72,076 and 3,083 (run power6); signed off in run power8: 72,629 and 3,362. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `placed_cells` |
 | timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.4 ps at BUFx3 and 10 fF, at SS and FF; pass | release7, `make model-compare` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run on the same build | release7 |
 
