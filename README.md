@@ -142,7 +142,7 @@ global placement ran 26 rounds, so CI's global placement leaves them out: at com
 passed in 32 min 14 s (global placement 14 min 16 s), and at commit 3b614ff, without them, in 30 min 30 s
 (global placement 9 min 30 s), both beside flow runs on the same machine. At commit 5e5a684 it passed in
 22 min 21 s on the otherwise idle machine (global placement 6 min 54 s), and at commit 47a1f0e in 20 min
-47 s. At commit 51f034f, on the machine of run release5 and beside its release run, it passed in 12 min 9 s. At commit c6230fc, beside run release7's flow and a `make views` run, it passed in 11 min 12 s. At commit c664cd0 its floorplan check failed (the cells of the revised flow grow less than the check's range allowed), and at commit 1a2e209, beside run power6's detailed route, it passed in 21 min 57 s. At commit ae5f9dc, beside gate-level probe runs, it passed in 17 min 26 s.
+47 s. At commit 51f034f, on the machine of run release5 and beside its release run, it passed in 12 min 9 s. At commit c6230fc, beside run release7's flow and a `make views` run, it passed in 11 min 12 s. At commit c664cd0 its floorplan check failed (the cells of the revised flow grow less than the check's range allowed), and at commit 1a2e209, beside run power6's detailed route, it passed in 21 min 57 s. At commit ae5f9dc, beside gate-level probe runs, it passed in 17 min 26 s. At commit f01637d, beside run release8's detailed route, it passed in 19 min 33 s.
 
 Tools: the installed `signoff` command (version 1.6d) is the project's sign-off and is needed for `make test`;
 Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7
