@@ -8,16 +8,19 @@ the store queue. Store addresses and data sit in eight 64x64 two-port register-f
 
 ![Routed layout of release 1.2 (run release4), which releases 1.3 and 1.4 keep wire for wire: the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release4_layout.png)
 
-**Release 1.4 as signed off is still run release7 at commit c6230fc. The head of `main` carries its
-revision, which passed the full sign-off in run power8 and is being released from a clean checkout
-(run release8).** Release 1.4 was run release7 (`runs/release7.rst`): a clean clone of commit c6230fc
-with an empty build folder and an empty `HOME` ran `make signoff`, `make views`, `make model-compare` and
-`signoff run signoff/lsq.toml --release`, each with `SIGNOFF PASS` or a pass. Release 1.3 was run
-release6 (commit 34fc67e), and release 1.2 run release4 (commit 0b46575). To rebuild a release, check
-out its commit.
+**Release 1.4 is signed off as run release8 (`runs/release8.rst`), the revised flow with the AXI reset
+mend.** A clean clone of commit f34ef85 with an empty build folder and an empty `HOME` built the design to
+its final database with `make swap`. Fast-forwarded to commit 549ef3b, which adds only the record of run
+power8 (`runs/signoff.csv` among it), the clone ran `make signoff` (exit 0, full run `SIGNOFF PASS lsq: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, then `make checks`, `make xcheck`,
+`make scan-shift` and `make mbist-netlist`), `signoff run signoff/lsq.toml --release` on the same build
+(the same verdict), `make views` (exit 0, 25 min), `make model-compare` (`PASS model-compare: every port group within 5 ps`) and `make model-compare-fault` (the check failed on the moved arc, as it must). Its routed and final databases are bit for bit run
+power8's. The earlier release 1.4, run release7 at commit c6230fc, carries the AXI reset weakness below.
+Release 1.3 was run release6 (commit 34fc67e), and release 1.2 run release4 (commit 0b46575). To rebuild a
+release, check out its commit.
 
-A weakness of release 1.4 as signed off was found by a probe and is mended at the head of `main`
-(commit 5752f32). While both resets were asserted, the clock divider held `axi_clk` stopped, so the AXI
+A weakness of release 1.4 as first signed off (run release7) was found by a probe and is mended in
+commit 5752f32. While both resets were asserted, the clock divider held `axi_clk` stopped, so the AXI
 registers, which are reset synchronously on `axi_clk`, kept their power-up values, and `s_axi_arready` or
 `s_axi_rvalid` could stay high through the reset. The sign-off build's RTL bench, run by hand with
 Verilator's random initial values over 30 seeds, failed 48 of its 360 runs with `AXI valid or ready high
@@ -28,21 +31,21 @@ registers load their reset values at the `clk` rate (specification, section Rese
 same 360 runs pass, and `make xcheck` holds the five AXI handshake outputs at 0 from the third `clk` edge
 of the double reset, failing on the old divider from a stopped power-up state (`tests/xcheck/README.md`).
 
-Run power8 (`runs/power8.rst`) is the flow of commit f34ef85, built in a clone of its own. Its full
-sign-off run ended `SIGNOFF PASS lsq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+Run power8 (`runs/power8.rst`) is the flow of commit f34ef85, built in a clone of its own before the
+release. Its full sign-off run ended `SIGNOFF PASS lsq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
 faults, record` (the clone had no lock folder beside it, and the run recorded `runs/signoff.csv`), with
 setup +25.6 ps at SS, hold +5.1 ps at FF, clock slew 57.0 ps at TT, 72,629 cells of which 3,362 hold
 cells, and 26.70 mW of standard-cell power at TT in the `workload` run. Against release7 that is 1.42 mW
 less power and 3,138 fewer cells, on a die of 24,397.3 um2 instead of 25,281.7 um2. Runs power3 to power7
 (`runs/`) led there: power7 failed on one collapsed clock branch of 56 um with 75.7 ps of clock slew,
-and the power step's hold session was found never to have given anything back. Until run release8 is
-recorded, `make signoff` at the head of `main` has been run only in run power8's clone.
+and the power step's hold session was found never to have given anything back.
 
 The timing models are written from the flat block's own timing over a grid of drivers and loads, one
-corner a session (integration notes, section Timing models). On release 1.4's database `make model-compare`
+corner a session (integration notes, section Timing models). On release7's database `make model-compare`
 passes at SS and at FF: at the interface specification's driver and load every port figure agrees with the
 flat block within 0.05 ps, and at another driver and load (BUFx3, 10 fF) within 1.4 ps. `make
-model-compare-fault` shows the check failing on a model with one hold arc moved 10 ps. `signoff/pending`
+model-compare-fault` shows the check failing on a model with one hold arc moved 10 ps. Both ran again on
+release8's database with the same verdicts (`runs/release8.rst`). `signoff/pending`
 holds only the three targets of release 1.4 that are not met and the revised flow's smaller outline (next
 paragraphs), under keys of their own that the sign-off command does not judge. The RTL is frozen (section RTL freeze
 below). The specification and the interface specification are in `doc/`, with the design review in
@@ -69,7 +72,7 @@ later releases keep release 1.2's.
 
 ## Targets and measured results
 
-Bench figures come from the runs of `make test`. Layout figures come from run release7, built from commit
+Bench figures come from the runs of `make test`. The table has not yet been written again for run release8, whose figures are in `runs/power8.rst` and `runs/release8.rst`; apart from the power and cell rows, which give both, its layout figures come from run release7, built from commit
 c6230fc by `make signoff` on an empty build folder: sign-off's figures from its full run on the final
 database (its record group matched `runs/signoff.csv`), and the project's own checks from `make checks`,
 `make xcheck`, `make scan-shift`, `make mbist-netlist` and `make model-compare` on the same database. Run
@@ -101,8 +104,8 @@ changed them.
 | memory test | March C- on all eight macros through the TAP | status 006, no failure | release7 final netlist, `make mbist-netlist` |
 | known outputs after reset | no control output unknown | all 12 control outputs known | release7, `make xcheck` |
 | power | reported | 45.3 mW at TT in the `workload` run, 17.2 mW of it the macros (release 1.2: 46.8 mW) | release7, sign-off |
-| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Revised flow, not signed off: 26.18 mW (run power3, an earlier state of the revised flow), 26.88 mW (run power6, the flow of commit c664cd0); signed off in run power8 (commit f34ef85, not yet released): 26.70 mW. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `power_mw` less `macro_power_mw` |
-| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Revised flow, not signed off: 71,789 and 1,933 (run power3), 72,076 and 3,083 (run power6); signed off in run power8: 72,629 and 3,362. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `placed_cells` |
+| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Revised flow, not signed off: 26.18 mW (run power3, an earlier state of the revised flow), 26.88 mW (run power6, the flow of commit c664cd0); release8 and power8 (commit f34ef85): 26.70 mW. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `power_mw` less `macro_power_mw` |
+| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Revised flow, not signed off: 71,789 and 1,933 (run power3), 72,076 and 3,083 (run power6); release8 and power8: 72,629 and 3,362. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `placed_cells` |
 | timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.4 ps at BUFx3 and 10 fF, at SS and FF; pass | release7, `make model-compare` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run on the same build | release7 |
 
