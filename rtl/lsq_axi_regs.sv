@@ -54,6 +54,16 @@ module lsq_axi_regs (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic        axi_rst;
+  logic        address_taken;
+  logic        data_taken;
+  logic        address_held;            // the address channel has transferred, the data not yet
+  logic        data_held;               // the data channel has transferred, the address not yet
+  logic [7:0]  held_address;
+  logic [1:0]  held_data;
+  logic        held_strobe;
+  logic [7:0]  write_address;
+  logic [1:0]  write_data;
+  logic        write_strobe;
   logic        write_taken;
   logic        write_pending;
   logic        ctrl_write;
@@ -80,27 +90,50 @@ module lsq_axi_regs (
   assign axi_rst = !s_axi_aresetn | axi_hold_rst;
 
   // WRITE CHANNEL
-  assign write_taken = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
+  // The address and data channels transfer independently. A channel that transfers alone
+  // keeps its address, or its data bits and strobe, and holds its READY low until the other
+  // channel transfers. The write is taken at the edge at which both have transferred.
+  assign address_taken = s_axi_awvalid & s_axi_awready;
+  assign data_taken = s_axi_wvalid & s_axi_wready;
+  assign write_taken = (address_held | address_taken) & (data_held | data_taken);
   assign write_pending = write_taken | (s_axi_bvalid & !s_axi_bready);
+
+  assign write_address = address_held ? held_address : s_axi_awaddr;
+  assign write_data = data_held ? held_data : s_axi_wdata[1:0];
+  assign write_strobe = data_held ? held_strobe : s_axi_wstrb[0];
 
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
       s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
-      s_axi_awready <= !write_pending;
+      address_held <= (address_held | address_taken) & !write_taken;
+      data_held <= (data_held | data_taken) & !write_taken;
+      s_axi_awready <= !write_pending & !((address_held | address_taken) & !write_taken);
+      s_axi_wready <= !write_pending & !((data_held | data_taken) & !write_taken);
       s_axi_bvalid <= write_pending;
       if (write_taken) begin
-        s_axi_bresp <= offset_mapped(s_axi_awaddr) ? RESP_OKAY : RESP_SLVERR;
+        s_axi_bresp <= offset_mapped(write_address) ? RESP_OKAY : RESP_SLVERR;
       end
     end
   end
 
-  assign s_axi_wready = s_axi_awready;
+  always_ff @(posedge axi_clk) begin
+    if (address_taken) begin
+      held_address <= s_axi_awaddr;
+    end
+    if (data_taken) begin
+      held_data <= s_axi_wdata[1:0];
+      held_strobe <= s_axi_wstrb[0];
+    end
+  end
 
   // CTRL
-  assign ctrl_write = write_taken & (s_axi_awaddr == CTRL_OFFSET) & s_axi_wstrb[0];
+  assign ctrl_write = write_taken & (write_address == CTRL_OFFSET) & write_strobe;
 
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
@@ -108,9 +141,9 @@ module lsq_axi_regs (
       clear_events <= 1'b0;
     end else begin
       if (ctrl_write) begin
-        filter_enable <= s_axi_wdata[0];
+        filter_enable <= write_data[0];
       end
-      clear_events <= ctrl_write & s_axi_wdata[1];
+      clear_events <= ctrl_write & write_data[1];
     end
   end
 

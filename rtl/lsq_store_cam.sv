@@ -198,8 +198,9 @@ module lsq_store_cam
 
   // REMOVAL PORTS
   // The walk picks its entry one cycle ahead and leaves out the entries that
-  // the ports may be removing at this edge. A store address that reuses a
-  // pending entry takes the port, and the pick waits for a later cycle. The
+  // the ports are removing at this edge. A store address that reuses a
+  // pending entry takes the port, so the pick is not removed and stays in
+  // the walk, which can choose it again for the next cycle. The
   // removed hash is registered and reaches the counters one edge after the
   // entry stops being counted, which can only keep a counter high. Both the
   // pick and the reused row are one-hot, so each hash read is an AND-OR.
@@ -240,7 +241,7 @@ module lsq_store_cam
     logic [ROWS-1:0] walk;
     logic            below;
     for (int b = 0; b < 2; b++) begin
-      walk_squashed = bank_pending[b] & ~pick[b] & ~bank_write[b];
+      walk_squashed = bank_pending[b] & ~(pick[b] & {ROWS{!reuse[b]}}) & ~bank_write[b];
       walk_released = walk_squashed;
       for (int r = 0; r < ROWS; r++) begin
         walk_squashed[r] &= squashed[2*r + b];
