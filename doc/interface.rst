@@ -565,12 +565,14 @@ Commit
    ``cmt_st_count`` in cycle *t* commits that many stores, in order, from the commit pointer.
 
 Drain
-   Committed stores are read from the drain copies in order, two a cycle, and offered on ``drn_*``. Lane 0
-   always carries the older store and lane 1 the next one. A transfer happens in every cycle in which
+   Committed stores are read from the drain copies in order and offered on ``drn_*``. Lane 0 always
+   carries the older store and lane 1 the next one. Each read of the drain copies takes the two oldest
+   committed stores not yet read, or one when only one is waiting, and is offered as it was read (11 or
+   01), so a 01 can be offered while more stores wait. A transfer happens in every cycle in which
    ``drn_ready`` is high and ``drn_valid`` is not 00, and both valid lanes transfer together. While not
    accepted, every ``drn_*`` output holds its value, so a waiting 01 does not become 11. With ``drn_ready``
-   high and committed stores waiting, a store committed in cycle *t* is offered no later than cycle *t* + 4,
-   and two stores transfer every cycle.
+   high, a backlog drains at one offer a cycle. A store committed in cycle *t* is offered no earlier than
+   cycle *t* + 4, and in cycle *t* + 4 when no older store is waiting.
 
 Release
    A store transferred in cycle *d* stays valid (searchable), data-valid and counted through cycle *d* + 12.
@@ -584,7 +586,8 @@ Flush
 
 ``flush_valid`` in cycle *t* squashes every store whose tag does not precede ``flush_sq_idx`` and every
 load whose tag does not precede ``flush_lq_idx`` (section Conventions, Boundaries). The flush is registered
-at E(*t*) and acts at E(*t* + 1).
+at E(*t*) and acts at E(*t* + 1). It reaches only entries that hold the address or data of a current
+allocation. A released entry, or one squashed before, is not reached, whatever its stored tag.
 
 .. list-table:: Flush against each stage
    :header-rows: 1
@@ -601,7 +604,8 @@ at E(*t*) and acts at E(*t* + 1).
      - Marked dead. It keeps its slot until its turn, which passes without a search and without a result.
    * - Load, ``sta`` or ``std`` that arrived in cycle *t*
      - Cancelled in its cycle 1 (*t* + 1): no SQ or LQ CAM write, no macro write, no data-valid, no insert,
-       no admission and no ``fwd_chk`` output.
+       no reuse removal, no admission and no ``fwd_chk`` output. An owed old hash stays pending and leaves
+       by the walk.
    * - Load, ``sta`` or ``std`` that arrived in cycle *t* - 1
      - Written at E(*t*) as usual, then cleared with its entry at E(*t* + 1). Its ``fwd_chk`` in cycle *t* + 1
        may still appear.
@@ -623,8 +627,8 @@ Where requests meet
    * - Case
      - Outcome
    * - A load and an older store to one granule arrive in one cycle
-     - The load does not see the store in the filter or the SQ CAM, and its check and result are computed
-       without it. In the store's cycle 5, ``fwd_squash`` names the oldest overlapping load younger than
+     - The load's check does not see the store. If the load searches anyway, its compare sees the store
+       and the search result rules apply. In the store's cycle 5, ``fwd_squash`` names the oldest overlapping load younger than
        the store, which is this load or an older one.
    * - A load arrives one cycle or more after an older store to its granule
      - The load sees the store in the filter and the SQ CAM, and the search result rules apply.
@@ -760,7 +764,7 @@ outstanding write and one outstanding read.
      - ``STATUS``
      - RO
      - [0] ``QUEUE_EMPTY``: no counted and no pending entry. [1] ``SATURATED``: a counter is at 15.
-       Both bits lag the queue state by one ``clk`` cycle.
+       A read taken at the ``axi_clk`` edge that ends cycle A returns the queue state of cycle A - 1.
    * - 0x10
      - ``EVT_LOADS``
      - RO
@@ -808,21 +812,25 @@ outstanding write and one outstanding read.
      - 0, SLVERR
      - Ignored, SLVERR
 
-``CTRL`` bits are written only when ``wstrb[0]`` is 1. Below, A is the ``clk`` cycle that ends with the
-``axi_clk`` edge at which a write is taken.
+Bits not listed read 0, and writes to them are ignored. ``CTRL`` bits are written only when ``wstrb[0]``
+is 1. Below, A is the ``clk`` cycle that ends with the ``axi_clk`` edge at which a write or a read is taken.
 
 * Event counters are 32 bits wide and wrap. They count in ``clk`` and are reset by ``rst_n``, not by
   ``s_axi_aresetn``. An event is counted in the port cycle of the event, except for ``EVT_DRAIN`` and
-  ``EVT_FLUSH`` as stated above. A counter is exact when read after four idle cycles.
+  ``EVT_FLUSH`` as stated above. A read taken at the edge that ends cycle A returns the events counted in
+  cycle A - 1 and earlier. A counter is exact when read after four idle cycles.
 * A ``CLEAR_EVENTS`` write clears every event counted in cycle A or earlier and keeps those counted from
   cycle A + 1 on. An event counted in the cycle of the clear is therefore lost.
 * A ``FILTER_EN`` write acts on every load whose cycle 1 is cycle A + 2 or later. Loads whose cycle 1 is
-  A or earlier see the old value, and a load whose cycle 1 is A + 1 may see either.
+  A or earlier see the old value, and a load whose cycle 1 is A + 1 may see either. An AXI reset sampled
+  at the edge that ends cycle A acts on ``FILTER_EN`` as a write of 1 taken at that edge.
 
 Handshake
-   ``AWREADY`` and ``WREADY`` are high together, when no write response is pending and the port is not in
-   reset. A write is taken at an ``axi_clk`` edge where ``AWVALID``, ``WVALID`` and both readies are high.
-   ``BVALID`` rises at that edge and stays high until ``BREADY``. ``ARREADY`` is high when no read response is
+   The write address and write data channels are independent. Each transfers at an ``axi_clk`` edge where
+   its VALID and READY are high, and the write is taken at the edge at which both have transferred.
+   ``AWREADY`` and ``WREADY`` are high when no write response is pending and the port is not in reset,
+   except that a channel that has transferred alone holds its READY low until the write is taken.
+   ``BVALID`` rises at the edge that takes the write and stays high until ``BREADY``. ``ARREADY`` is high when no read response is
    pending. ``RVALID`` rises at the accepting edge with ``RDATA`` and stays high until ``RREADY``.
 
 Phase
@@ -918,7 +926,8 @@ Core
   pointers and LQ head restart.
 * Each allocated store gets one ``sta`` and one ``std``, in any order and any cycle, but not in the cycle
   in which ``cmt_release`` frees its entry for this allocation.
-* A load is sent again only after its previous answer: a CLEAR or REPLAY check, or a ``fwd_*`` result.
+* A load is sent again only after its previous answer (a CLEAR or REPLAY check, or a ``fwd_*`` result),
+  from the cycle in which that answer is on the ports.
 * A load's SQ boundary and a store's LQ boundary are exact program-order boundaries.
 * A load commits only after its answer, no earlier than cycle *s* + 6, where *s* is the cycle in which the
   last address of an older store arrived, and only if no squash named it or an older load.

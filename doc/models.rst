@@ -223,10 +223,7 @@ What we had to decide
 These choices are not stated in the interface specification and the models depend on them:
 
 * An entry's tag register is written by its store address and by its store data, whichever
-  comes first. A flush applies to entries that hold an address or data (item 8 above), and only
-  a searchable entry, which is counted and not pending, becomes a pending squash.
-* A store address cancelled by the flush takes no reuse removal. Its entry stays pending and
-  leaves by the flush walk.
+  comes first.
 * A store may commit in the cycle after its address and data arrive, so its commit and its
   cycle-1 writes meet at one edge, and the LSQ must accept that.
 * A removal port chooses an owed removal in the first cycle it may, one a cycle while any is

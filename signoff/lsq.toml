@@ -76,10 +76,18 @@ reason = "with scan_mode high the MBIST engine reset comes straight from the por
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wdata*", "s_axi_wstrb*"]
-reason = "the register map reads only CTRL bits 1:0 under byte strobe 0, and protection is not checked"
+names = [
+  "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]",
+  "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
+  "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+  "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+  "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+  "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"
+]
+reason = "the register map reads only data bits 1:0 and strobe bit 0 (CTRL), so the other data and strobe bits are unread, and protection is not checked"
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp*", "s_axi_rresp*"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is constant"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is constant, and bit 1 carries SLVERR"
