@@ -777,7 +777,8 @@ Release 1.4 changes the tree and the hold repair to take cells and clock power o
   and they switched every cycle.
 - The builder splits a gated net of fewer than 200 sinks until each leaf holds at most 15, so a 32-register
   entry gate had a root buffer and four leaves of eight. A gated branch of at most 36 registers within
-  60 um (width and height together) is now driven from its root buffer alone.
+  50 um (width and height together) is now driven from its root buffer alone. Branches of 51 and 56 um
+  broke the 60 ps clock slew limit at TT (run power7).
 - A leaf buffer of at most 12 registers is a ``BUFx4f`` and one of at most 20 a ``BUFx6f``, both SLVT, in
   place of ``BUFx12``. Without dummy loads and with smaller leaves, single leaves spread from 34 ps
   before to 40 ps after the registers' mean (run power3), so a last step times every leaf that drives
@@ -799,7 +800,7 @@ Power grid
 
 Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 followpin rails, M5, M6
 and M7 straps, and wide M8 and M9 straps, fed from bumps on a 50 um pitch in a VDD and VSS checkerboard. The
-bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 183.60 x 137.70 um die
+bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 180.36 x 135.27 um die
 and puts a pad of each rail over the macro array and over the CAMs. Each pad feeds the M9 straps of its net
 that pass under it. The peak current lands under the CAMs and macros, where routing is densest, so the
 strap widths there are chosen from the drop map and the track budget together.
@@ -870,8 +871,9 @@ adds those buffers.
 Cycle-0 hash
 ~~~~~~~~~~~~
 
-A load or store address has 666 ps from the pin to its input register, and the hash lies in that path. We
-hold the port registers within 30 ps of the mean clock arrival.
+A load or store address has 666 ps from the pin to its input register, and the hash lies in that path. The
+flow keeps no spread of its own at the port registers. Sign-off holds every register on a port path within
+55.6 ps (5% of the period) of the mean clock arrival, so the budget takes that whole window.
 
 .. list-table::
    :header-rows: 1
@@ -886,13 +888,13 @@ hold the port registers within 30 ps of the mean clock arrival.
    * - Setup uncertainty
      - -30
    * - Capture register clocked early against the mean
-     - -30
+     - -55.6
    * - Setup of ``SDFHx1`` at SS (Liberty, 40 to 80 ps slews)
      - -45
    * - Left for the pin wire, buffers and hash, with 5% derate
-     - 561
+     - 535
 
-The hash budget is therefore at most 550 ps, wire from the pin included, which leaves 11 ps. The permutation
+The hash, wire from the pin included, must therefore fit in 535 ps. The permutation
 is wiring, and each reduction is a 6-bit addition followed by an increment by its carry. Sign-off setup from
 ``ld_*`` and ``sta_*`` at SS checks it.
 
