@@ -54,6 +54,8 @@
       "tb/lsq_ref.sv",
       "tb/lsq_core.sv",
       "tb/lsq_tb.sv",
+      "tb/lsq_axi_split.sv",
+      "tb/lsq_removal_order.sv",
       "tb/lsq_axi_reset_check.sv",
       "tb/lsq_axi_reset_tb.sv"
     ],
@@ -67,12 +69,12 @@
       "+test=resets",
       "+test=flush",
       "+test=saturation",
-      "+test=axi_tap",
+      "+test=axi_tap +axi_split",
       "+test=review",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3",
-      "+test=model_cases"
+      "+test=model_cases +removal_reuse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -537,8 +537,9 @@ A released or squashed entry owed from E(*o*) is chosen no earlier than cycle *o
 address whose cycle 1 is cycle *x* is chosen in cycle *x*. Otherwise the cycle is free within one bound:
 every owed removal is subtracted by E(*o* + 2 + *n*). Here *n* counts the removals of its bank owed at
 E(*o*), itself included, and the removals of its bank owed later that are chosen before it (every reuse
-that arrives before it is chosen, and any entry that comes before it in the order above). Squashed entries
-therefore leave at up to two a cycle, which is the flush walk.
+that arrives before it is chosen, and any entry that comes before it in the order above). A reuse of an
+entry that is itself owed at E(*o*) is that entry's removal and counts once. Squashed entries therefore
+leave at up to two a cycle, which is the flush walk.
 
 A lookup in cycle *o* + 2 or earlier still sees the removed hash, and a lookup from cycle *o* + 3 + *n* on
 no longer sees it. In the cycles between, a lookup may or may not see it, and either check result is
@@ -829,7 +830,8 @@ Handshake
    The write address and write data channels are independent. Each transfers at an ``axi_clk`` edge where
    its VALID and READY are high, and the write is taken at the edge at which both have transferred.
    ``AWREADY`` and ``WREADY`` are high when no write response is pending and the port is not in reset,
-   except that a channel that has transferred alone holds its READY low until the write is taken.
+   except that a channel that has transferred alone holds its READY low until the write is taken. An AXI
+   reset drops a transfer that waits for the other channel.
    ``BVALID`` rises at the edge that takes the write and stays high until ``BREADY``. ``ARREADY`` is high when no read response is
    pending. ``RVALID`` rises at the accepting edge with ``RDATA`` and stays high until ``RREADY``.
 

@@ -1,6 +1,8 @@
 module lsq_axi_reset_tb;
 
   lsq_tb bench ();
+  lsq_axi_split axi_split ();
+  lsq_removal_order removal_order ();
 
   lsq_axi_reset_check check (
     .clk           (bench.clk),
