@@ -50,7 +50,10 @@ module lsq_axi_split;
   // The bench starts its own test once its AXI checker is armed and out of reset. Taking the arming
   // away at that moment holds the bench back and makes its checker stand down, so this test runs
   // first and owns the port. Arming it again lets the bench go on.
+  // The bench sets these flags at time zero, whatever the simulator filled them with, so they are
+  // read only after that.
   task automatic take_bench();
+    #(2ps);
     wait (bench.axi_armed && !bench.axi_regs_reset);
     bench.axi_armed = 0;
   endtask

@@ -28,7 +28,10 @@ module lsq_removal_order;
   // The bench starts its own test once its AXI checker is armed and out of reset. Taking the arming
   // away at that moment holds the bench back, so this test runs first and alone. Arming it again
   // lets the bench go on.
+  // The bench sets these flags at time zero, whatever the simulator filled them with, so they are
+  // read only after that.
   task automatic take_bench();
+    #(2ps);
     wait (bench.axi_armed && !bench.axi_regs_reset);
     bench.axi_armed = 0;
   endtask
