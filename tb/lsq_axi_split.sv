@@ -457,6 +457,15 @@ module lsq_axi_split;
   endtask
 
   initial begin
+    awvalid = 0;
+    awaddr = '0;
+    wvalid = 0;
+    wdata = '0;
+    wstrb = '0;
+    bready = 0;
+    arvalid = 0;
+    araddr = '0;
+    rready = 0;
     edges = 0;
     response_open = 0;
     writes_done = 0;
