@@ -35,9 +35,10 @@ export ADDER_MAP_FILE :=
 export LSQ_UTILISATION = 0.54
 export LSQ_ROUTED_GROWTH = 1.16
 # The outline derived from the routed area of run release1 (specification, Floorplan) had 166 steps,
-# a core of 179.28 x 134.46 um. Release 1.4 takes about 400 um2 of tree and hold cells out, and its
-# core of 163 steps (176.04 x 132.03 um) keeps the routed cells, taps and macros at 54%.
-export LSQ_CORE_STEPS = 163
+# a core of 179.28 x 134.46 um. Release 1.4 takes about 400 um2 of tree and hold cells out. On its
+# core of 163 steps run release9 routed 12,672 um2 of cells, taps and macros, 54.52%, so the core of
+# 164 steps (177.12 x 132.84 um), at about 53.9%, is the one nearest 54%.
+export LSQ_CORE_STEPS = 164
 # Release 1.4's tree and hold repair add fewer cells: from global placement to routing the cells
 # grew by 4.1% in run power3 and 4.3% to the tree stage in run power6, against 8 to 24% before.
 export LSQ_GROWTH_RANGE = 1.03 1.24
