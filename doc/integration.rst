@@ -7,20 +7,12 @@ registers and the rules that its neighbours keep are given in the interface spec
 floorplan, clocks and budgets in the design specification. We refer to their sections here rather than
 repeat them.
 
-The figures in these notes come from run release7, which is release 1.4, built by ``make signoff`` from a
-clean checkout with an empty build folder and an empty ``HOME``, and are kept in the tables, each row with
-the step that gave it. Run power2 had built the same final database from release 1.3's routed database.
-Release 1.4 keeps release 1.2's and 1.3's routed database (runs release4 to release6) and changes only the
-threshold-voltage ECO on it: 1 cell on a hold path takes its slower twin, 31 cells on setup paths their
-SLVT twins, and then, for power, 13,018 data cells, 8,945 registers and 744 clock-tree leaf buffers with
-timing to spare their RVT or LVT twins. No wire and no cell outline changes. Sign-off's figures come from
-its full runs on that database, which ended SIGNOFF PASS. Figures that rest on the register files'
-typical-only Liberty view are estimates.
-
-The flow at the head of the repository holds a revision of release 1.4 that is not signed off (README,
-runs power3 to power6). It changes the outline to a die of 180.36 x 135.27 um with the same pin edges and
-bump pattern, and the clock tree. These notes describe release7 and will take the revision's figures only
-once it is released from a clean checkout.
+The figures in these notes come from run release9, which is release 1.4 as handed off, built from a clean
+checkout with an empty build folder and an empty ``HOME`` and kept in the tables, each row with the step
+that gave it. Sign-off's figures come from its full runs on the final database, which ended SIGNOFF PASS.
+The project's outline check fails on it (54.52% utilisation against 54% within 0.5 points), so the release
+is not signed off (README).
+Figures that rest on the register files' typical-only Liberty view are estimates.
 
 Outline and pins
 ----------------
@@ -29,7 +21,7 @@ The block is placed with its west edge toward the address pipes and its east edg
 Its outline is derived in the design specification (section Outline). The abstract view obstructs M1
 to M9 over the whole die, so the top routes nothing across the block and reaches it only at its edge pins.
 
-.. list-table:: Outline, run release7
+.. list-table:: Outline, run release9
    :header-rows: 1
    :widths: 34 40 26
 
@@ -37,10 +29,10 @@ to M9 over the whole die, so the top routes nothing across the block and reaches
      - Value
      - Source
    * - Die
-     - 183.60 x 137.70 um
+     - 180.36 x 135.27 um
      - ``signoff`` placement, full run
    * - Core, utilisation
-     - 179.28 x 134.46 um, 53.92% (54% within 0.5 points is the target)
+     - 176.04 x 132.03 um, 54.52%, outside the target of 54% within 0.5 points
      - ``signoff`` placement, full run
 
 Each port group has its own edge, as the data flow runs (design specification, section Pins). The order of
@@ -98,12 +90,12 @@ The timing models count their arcs from the edge at the ``clk`` pin (section Tim
 the insertion delay themselves.
 
 The insertion delay is capped at 350 ps (design specification, section Clocks, resets and modes) so that the
-chip can balance the tap against the cache's insertion. On release 1.4 (run release7) the insertion delay
-and the skew meet their limits with the register-file clock pins included, and every port register lies
-within its window of the mean arrival. Release 1.4 slowed some early leaf buffers of the tree for
-power, and no register arrives later than in release 1.2.
+chip can balance the tap against the cache's insertion. On run release9 the insertion delay and the skew
+meet their limits with the register-file clock pins included, and every port register lies within its
+window of the mean arrival. The power step slowed some early leaf buffers of the tree, and no register
+arrives after the latest register of its clock before that step.
 
-.. list-table:: Clock arrival at the block's sinks, run release7, final database, ``func`` mode (ps)
+.. list-table:: Clock arrival at the block's sinks, run release9, final database, ``func`` mode (ps)
    :header-rows: 1
    :widths: 40 16 16 28
 
@@ -112,50 +104,47 @@ power, and no register arrives later than in release 1.2.
      - FF
      - Source
    * - ``clk`` mean arrival at the registers, from which the port budgets count
-     - 305.8
-     - 196.4
+     - 308.8
+     - 197.3
      - ``signoff`` clocks
    * - ``clk`` port registers, largest distance from the mean (limit 55.6)
-     - 27.1
-     - 16.2
+     - 22.4
+     - 19.8
      - ``signoff`` clocks
    * - ``clk`` registers, earliest to latest
-     - 271.3 to 323.9
-     - 176.7 to 212.6
+     - 267.7 to 334.3
+     - 172.1 to 222.4
      - ``make check-clock``
    * - ``clk`` register-file clock pins, earliest to latest
-     - 295.1 to 318.9
-     - 188.7 to 206.7
+     - 296.6 to 311.5
+     - 191.8 to 204.0
      - ``make check-clock``
    * - ``clk`` insertion at the latest sink, a register (limit 350)
-     - 323.9
-     - 212.6
+     - 334.3
+     - 222.4
      - ``make check-clock``
    * - ``clk`` skew over every sink (limit 80)
-     - 52.6
-     - 35.9
+     - 66.6
+     - 50.3
      - ``make check-clock``
    * - ``axi_clk`` registers, earliest to latest (limit 420)
-     - 344.8 to 346.8
-     - 223.6 to 225.5
+     - 365.3 to 370.2
+     - 233.7 to 242.3
      - ``make check-clock``
 
 Two skew figures are reported, and they span different sinks. ``make check-clock`` takes each clock alone,
 at SS and at FF, over its registers and, for ``clk``, the register files' clock pins too, and holds each to
-the specification's 80 ps limit: 52.6 ps at SS and 35.9 ps at FF for ``clk``, 1.9 ps at both corners for
-``axi_clk``. Sign-off's ``clock_skew_ns`` reads 75.5 ps on release 1.4. It equals, to 0.1 ps, the distance
-from the earliest ``clk`` register (271.3 ps) to the latest ``axi_clk`` register (346.8 ps) at SS, which
-``make check-clock`` lists, so it spans the registers of both clocks together, so it counts the extra insertion of the divider's gate on the ``axi_clk`` branch, and
-it leaves out the register-file pins. The 80 ps limit is held to the figures of ``make check-clock``. Every
+the specification's 80 ps limit: 66.6 ps at SS and 50.3 ps at FF for ``clk``, 4.9 ps at SS and 8.6 ps at FF
+for ``axi_clk``. Sign-off's ``clock_skew_ns`` reads 102.5 ps on run release9. It equals the distance from
+the earliest ``clk`` register (267.7 ps) to the latest ``axi_clk`` register (370.2 ps) at SS, which ``make
+check-clock`` lists. It therefore spans the registers of both clocks together, counts the extra insertion
+of the divider's gate on the ``axi_clk`` branch, and leaves out the register-file pins. The 80 ps limit is held to the figures of ``make check-clock``. Every
 path between the two clocks is timed with the real arrival at both ends, so the distance between the two
 branches is no margin that the top must keep.
 
-The tightest hold margin in the block is 8.5 ps at FF in both modes, on top of the 10 ps hold uncertainty.
-In both it lies on the path from the port ``scan_in[11]`` to the scan input of
-``g_store_input[0].data[37]`` (sign-off's hold reports at FF, run release7), with the budgets' minimum input
-delay of 0. The power step of the ECO slowed registers and cells, so the internal path of release 1.2's
-4.3 ps margin now holds more. The timing models carry this port's arc with the same figure
-(section Timing models).
+The tightest hold margin in the block is 6.7 ps at FF in both modes, on top of the 10 ps hold uncertainty,
+on internal paths such as ``g_load_input[0].addr[42]`` to ``u_search.g_held[0].held_q[42]`` (sign-off's
+hold reports at FF, run release9). The tightest port figures are given under Timing models.
 
 The block makes ``axi_clk`` itself from ``clk`` and never exports it. The AXI side sees it only through
 ``s_axi_phase`` (section AXI phase). ``tap_tck`` is asynchronous to ``clk``. In the ``shift`` mode ``clk``
@@ -254,10 +243,10 @@ the workload's power is the same limit (design specification, section Power and 
 The drop in the chip's grid, bumps and package adds to the block's own. The block's limit takes the whole
 3%, so it leaves no share for the levels above it, and we budget them from the block's measured drop
 instead. At 1.25 times the workload's power, the chip's grid, bumps and package may drop at most the share
-in the last row of the table, per rail, at the block's pads. VDD is the tighter rail. The share follows the
+in the last row of the table, per rail, at the block's pads. VSS is the tighter rail. The share follows the
 block's drop of each run and is taken again from the run that the chip integrates.
 
-.. list-table:: Power and static drop, run release7
+.. list-table:: Power and static drop, run release9
    :header-rows: 1
    :widths: 34 40 26
 
@@ -265,21 +254,21 @@ block's drop of each run and is taken again from the run that the chip integrate
      - Value
      - Source
    * - Power of the peak workload (``workload`` run, TT, 0.70 V)
-     - 45.3 mW, of which 17.2 mW the register files, 6.3 mW the clock network and 1.1 mW leakage
+     - 44.3 mW, of which 17.2 mW the register files, 5.2 mW the clock network and 1.1 mW leakage
        (release 1.2: 46.8 mW, 7.0 mW in the clock network)
      - ``signoff`` power, full run
    * - Bump pads and feed points
-     - 12 pads, 54 VDD and 54 VSS points on M9, farthest point of the die 68.8 um (VDD) and 69.4 um
+     - 12 pads, 54 VDD and 54 VSS points on M9, farthest point of the die 67.2 um (VDD) and 67.5 um
        (VSS) from its pads
      - ``make check-bumps``, final database
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 1.47% (10.3 mV), VSS 1.33% (9.3 mV)
+     - VDD 1.52% (10.6 mV), VSS 1.69% (11.8 mV)
      - ``signoff`` ir, full run
    * - Static drop at 1.25 times that power (limit 3%)
-     - VDD 1.84% (12.9 mV), VSS 1.67% (11.7 mV)
+     - VDD 1.90% (13.3 mV), VSS 2.11% (14.8 mV)
      - The row above times 1.25
    * - Share of the 3% (21.0 mV) left for the chip's grid, bumps and package
-     - VDD 1.16% (8.1 mV), VSS 1.33% (9.3 mV)
+     - VDD 1.10% (7.7 mV), VSS 0.89% (6.2 mV)
      - 3% less the row above
 
 Test access
@@ -347,7 +336,7 @@ netlist written from the final database in Icarus, with the kit's cell models an
 output, and check function only. Timing in the ``shift`` mode is sign-off's. No test patterns have been
 generated for the block, and only the shift path of the chains has been simulated.
 
-.. list-table:: Test results, run release7
+.. list-table:: Test results, run release9
    :header-rows: 1
    :widths: 28 46 26
 
@@ -355,8 +344,8 @@ generated for the block, and only the shift path of the chains has been simulate
      - Result
      - Source
    * - Scan chains
-     - 16 chains holding 10,668 flops. Chains 0, 4, 8 and 12 have 666 flops and return the pattern as
-       shifted in, the other twelve have 667 and return it inverted.
+     - 16 chains holding 10,682 flops. Chains 0, 2, 5, 8, 10 and 13 have 667 flops and return the pattern
+       inverted, the other ten have 668 and return it as shifted in.
      - ``make scan-shift``, final netlist
    * - Scan shift
      - 4096 bits (256 a chain) returned through all 16 chains with no wrong or unknown bit
@@ -366,7 +355,7 @@ generated for the block, and only the shift path of the chains has been simulate
        eight register files over all 64 rows
      - ``make mbist-netlist``, final netlist
    * - ``shift`` mode timing
-     - Setup +713.9 ps at SS. Hold +32.9 ps at SS, +20.7 ps at TT and +8.5 ps at FF
+     - Setup +705.2 ps at SS. Hold +15.4 ps at SS, +11.9 ps at TT and +6.7 ps at FF
      - ``signoff`` slack, full run
 
 Views
@@ -408,7 +397,7 @@ The constraint files keep the driving cell and the 5 fF loads of the interface s
 extraction rules hold a single process model, so there is one SPEF, and both timing models are written
 from it. Only the cells' Liberty differs between the corners.
 
-The views were written by ``make views`` from run release7's final database after the threshold-voltage
+The views were written by ``make views`` from run release9's final database after the threshold-voltage
 ECO, with its own extraction.
 
 Timing models
@@ -477,57 +466,55 @@ the 10 ps hold uncertainty, so that a model's error cannot take up the margin th
 the top. ``make model-compare-fault`` moves the hold arc of ``ld_addr[105]`` in the SS model 10 ps earlier
 and must see the check fail on that port alone.
 
-On the final database of run release7 (release 1.4), the check passes at both corners and both
-boundaries, with the same figures as on run power2's database. The table gives, for each group, the flat block and the model at the
-group's tightest port in the flat block, in ps, at the constraints' boundary, with the largest difference
-(model minus flat) at any port of the group at either boundary. A later setup requirement, an earlier hold
-requirement, a later earliest clock-to-output or an earlier latest clock-to-output would make the model
-optimistic.
+On the final database of run release9, the check passes at both corners and both boundaries. The table
+gives, for each group, the flat block and the model at the group's tightest port in the flat block, in ps,
+at the constraints' boundary, with the largest difference (model minus flat) at any port of the group at
+either boundary. A later setup requirement, an earlier hold requirement, a later earliest clock-to-output
+or an earlier latest clock-to-output would make the model optimistic.
 
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
 Ports        Figure                     SS flat  SS model  SS largest  FF flat  FF model  FF largest
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
-``ld_*``     setup required             828.5    828.5     +0.3        1009.1   1009.1    +0.2
-``ld_*``     hold required              240.5    240.5     -0.1        171.2    171.2     +0.0
-``sta_*``    setup required             817.7    817.7     -0.9        984.4    984.4     +0.3
-``sta_*``    hold required              233.0    233.0     -1.1        168.5    168.5     -0.3
-``std_*``    setup required             1003.6   1003.6    -1.1        1070.8   1070.8    -0.4
-``std_*``    hold required              250.6    250.6     -1.4        162.6    162.6     -0.2
-``cmt_*``    setup required             1161.0   1161.0    +0.5        1170.5   1170.5    +0.1
-``cmt_*``    hold required              216.4    216.4     -0.1        165.8    165.8     -0.1
-``cmt_*``    clock to output, latest    651.4    651.4     -0.2        364.0    364.0     +0.2
-``cmt_*``    clock to output, earliest  561.7    561.7     +0.3        320.4    320.4     +0.3
-``flush_*``  setup required             1001.5   1001.5    +0.6        1052.2   1052.2    -0.1
-``flush_*``  hold required              246.3    246.3     -0.8        172.7    172.7     -0.2
-``rst_n``    setup required             978.9    978.9     -0.5        1058.7   1058.7    -0.1
-``rst_n``    hold required              213.1    213.1     -0.7        159.0    159.0     -0.2
-``drn_*``    setup required             928.5    928.5     +0.2        999.9    999.9     +0.1
-``drn_*``    hold required              209.7    209.7     -0.2        166.0    166.0     +0.0
-``drn_*``    clock to output, latest    610.7    610.7     -0.2        339.3    339.3     -0.1
-``drn_*``    clock to output, earliest  409.4    409.4     +0.2        243.5    243.5     +0.2
-``fwd_*``    clock to output, latest    670.4    670.4     -0.3        373.2    373.2     -0.1
-``fwd_*``    clock to output, earliest  453.9    453.9     +0.2        271.8    271.8     +0.2
-``s_axi_*``  setup required             1808.6   1808.6    +0.3        2056.5   2056.5    +0.1
-``s_axi_*``  hold required              188.0    188.0     -0.2        155.5    155.5     -0.1
-``s_axi_*``  clock to output, latest    616.2    616.2     -0.2        344.9    344.9     +0.3
-``s_axi_*``  clock to output, earliest  455.0    455.0     +0.5        274.6    274.6     +0.3
-``tap_*``    setup required             9940.1   9940.1    +0.3        9961.1   9961.1    +0.2
-``tap_*``    hold required              22.1     22.1      +0.1        26.2     26.2      +0.2
-``tap_*``    clock to output, latest    10279.1  10279.1   +0.1        10138.5  10138.5   +0.2
-``tap_*``    clock to output, earliest  10232.4  10232.4   +0.0        10119.7  10119.7   +0.3
-``scan_*``   setup required             1159.8   1159.8    +0.3        1171.4   1171.4    +0.1
-``scan_*``   hold required              241.8    241.8     -0.1        174.3    174.3     -0.1
-``scan_*``   clock to output, latest    599.2    599.2     -0.3        348.9    348.9     -0.2
-``scan_*``   clock to output, earliest  425.6    425.6     +0.3        254.7    254.7     +0.2
+``ld_*``     setup required             807.4    807.4     +0.4        997.2    997.2     +0.1
+``ld_*``     hold required              208.3    208.3     -0.2        155.8    155.8     -0.1
+``sta_*``    setup required             818.1    818.1     -0.7        993.5    993.5     -0.2
+``sta_*``    hold required              219.7    219.7     -1.0        154.2    154.2     -0.3
+``std_*``    setup required             982.7    982.7     -1.0        1068.6   1068.6    -0.4
+``std_*``    hold required              256.3    256.3     -1.2        164.0    164.0     -0.3
+``cmt_*``    setup required             1124.1   1124.1    +0.4        1150.5   1150.5    +0.1
+``cmt_*``    hold required              228.8    228.8     +0.0        170.2    170.2     +0.0
+``cmt_*``    clock to output, latest    638.5    638.5     -0.2        360.5    360.5     +0.2
+``cmt_*``    clock to output, earliest  532.9    532.9     +0.4        313.6    313.6     +0.3
+``flush_*``  setup required             978.1    978.1     +0.4        1048.9   1048.9    +0.1
+``flush_*``  hold required              246.7    246.7     -0.8        161.7    161.7     -0.3
+``rst_n``    setup required             972.4    972.4     +0.4        1061.5   1061.5    +0.1
+``rst_n``    hold required              194.0    194.0     -0.1        156.5    156.5     +0.0
+``drn_*``    setup required             910.0    910.0     -0.2        980.8    980.8     -0.1
+``drn_*``    hold required              203.1    203.1     -0.6        152.0    152.0     -0.2
+``drn_*``    clock to output, latest    644.1    644.1     -0.2        352.7    352.7     -0.1
+``drn_*``    clock to output, earliest  400.2    400.2     +0.3        245.9    245.9     +0.2
+``fwd_*``    clock to output, latest    719.1    719.1     -0.2        395.1    395.1     -0.1
+``fwd_*``    clock to output, earliest  446.1    446.1     +0.3        265.5    265.5     +0.1
+``s_axi_*``  setup required             1641.4   1641.4    +0.3        1981.3   1981.3    +0.1
+``s_axi_*``  hold required              172.3    172.3     -0.2        142.5    142.5     +0.0
+``s_axi_*``  clock to output, latest    603.7    603.7     +0.2        346.7    346.7     +0.2
+``s_axi_*``  clock to output, earliest  448.4    448.4     +0.4        264.1    264.1     +0.3
+``tap_*``    setup required             9906.6   9906.6    -0.1        9944.0   9944.0    +0.2
+``tap_*``    hold required              9.4      9.4       -0.2        20.4     20.4      +0.1
+``tap_*``    clock to output, latest    10269.9  10269.9   -0.1        10132.4  10132.4   +0.1
+``tap_*``    clock to output, earliest  10224.0  10224.0   +0.0        10114.5  10114.5   +0.2
+``scan_*``   setup required             1038.1   1038.1    +0.4        1119.0   1119.0    +0.1
+``scan_*``   hold required              256.9    256.9     -0.2        170.5    170.5     -0.1
+``scan_*``   clock to output, latest    603.4    603.4     -0.5        356.5    356.5     -0.1
+``scan_*``   clock to output, earliest  438.1    438.1     +0.4        260.4    260.4     +0.1
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
 
 At the constraints' boundary every point is a point of the grid, and the model gives the flat block's
 figures to 0.05 ps. At the other boundary the tables interpolate between their points, and the largest
-difference is 1.4 ps (``std_*`` hold at SS). With the arrivals that the block's own budgets give, the worst
-slack at any port is the same in the model and in the flat block at the constraints' boundary: setup 40.4
-ps (``rst_n``) and hold 32.4 ps (``std_data[67]``) at SS, setup 232.2 ps (``flush_sq_idx[0]``) and hold
-8.5 ps (``scan_in[11]``) at FF. The power step of the ECO made the clock-to-output figures 29 to 74 ps later
-at SS than in release 1.3 (slower registers and output cells), within the outputs' budgets.
+difference is 1.2 ps (``std_*`` hold at SS). With the arrivals that the block's own budgets give, the worst
+slack at any port is the same in the model and in the flat block at the constraints' boundary: setup 25.1
+ps (``drn_ready``) and hold 30.9 ps (``scan_in[11]``) at SS, setup 214.7 ps (``drn_ready``) and hold
+12.9 ps (``scan_in[11]``) at FF.
 
 The models reproduce the flat block only as far as a Liberty cell can. The requirement of an input does not
 depend on the load of any output in them, nor the clock-to-output on any input's driver, which holds in the

@@ -655,10 +655,12 @@ the design from run release2 to release 1.4 as released (run release7).
 
 The revision of release 1.4 takes tree and hold cells out (section Clock tree). Run power1 estimated its
 cells, taps and macros at the tree stage at 12,573 um2, which is 52.2% of the 166-step core and 54.1% of
-a core of 163 steps, 176.04 x 132.03 um. The flow takes that core, and the die becomes 180.36 x 135.27 um
-(24,397.3 um2). Runs power3 and power6 routed 54.24% and 54.36% on it (run power6: 10,646.8 um2 of cells,
-115.6 um2 of taps and the macros). The die stays under the limit of 25,300 um2, but it is no longer
-release 1.2's, which the limits file says later releases keep; the change stands in ``signoff/pending``.
+a core of 163 steps, 176.04 x 132.03 um, in a die of 180.36 x 135.27 um (24,397.3 um2). Run release9, the
+design handed off, routes 12,672 um2 on it (10,684 um2 of cells, 115.7 um2 of taps and the macros), which
+is 54.52%, outside the 0.5 points. The nearest 4:3 core to 54% for that content is 164 steps, 177.12 x
+132.84 um at 53.9%, and the flow takes it, in a die of 181.44 x 136.08 um (24,690.4 um2). The die stays
+under the limit of 25,300 um2, but it is no longer release 1.2's, which the limits file says later
+releases keep; the change stands in ``signoff/pending``.
 
 Placement
 ~~~~~~~~~
@@ -718,7 +720,7 @@ edges), with pins at least two tracks apart. The east pins keep 5 um below the a
      - 2.1
      - 5%
 
-The lengths are those of release 1.4's 163-step core. Every edge fits on one layer, and the east edge,
+The lengths are those of run release9's 163-step core. Every edge fits on one layer, and the east edge,
 the tightest, keeps about half of its length free. ``clk``
 enters at the south-west corner, where the core's spine taps it.
 
@@ -1004,11 +1006,11 @@ each of VDD and VSS.
      - 16 mW
      - Requirements
    * - Cells, clock tree and leakage in the peak workload
-     - 30.0 mW (47.2 mW in all, of which 17.2 mW the macros at their Liberty energy)
-     - ``signoff`` power on run route7, ``workload`` run
+     - 27.0 mW (44.3 mW in all, of which 17.2 mW the macros at their Liberty energy)
+     - ``signoff`` power on run release9, ``workload`` run
    * - Static drop per rail at the workload's power
-     - at most 2.4% (16.8 mV); VDD 1.33% (9.3 mV), VSS 1.82% (12.8 mV)
-     - ``signoff`` ir on run route7
+     - at most 2.4% (16.8 mV); VDD 1.52% (10.6 mV), VSS 1.69% (11.8 mV)
+     - ``signoff`` ir on run release9
    * - Strap widths and pitches per layer, share of M5 to M7 tracks, peak drop map
      - in the grid note
      - The grid note, from run route7
@@ -1018,19 +1020,19 @@ each cycle, so its activity gives the power on which the drop is judged.
 
 Release 1.4 takes power out of the routed database without moving a wire. The flow takes LVT for the
 registers and SLVT for the clock tree and for repaired paths, and in this library the twins of a cell
-differ mainly in internal power: the cells' leakage is about 0.2 mW of the 30 mW. After the hold and
+differ mainly in internal power: the cells' leakage is about 1 mW of the 27 mW. After the hold and
 setup steps of the threshold-voltage ECO, a power step gives every register and data cell whose paths keep
 25 ps of setup at SS the RVT twin of its own layout, or the LVT twin where RVT leaves too little, and does
 the same for each clock-tree leaf buffer whose registers arrive at least 15 ps before its clock's latest
-register, as long as none of them then arrives after it. Hold is checked again at FF, where a path below
-5 ps gets its capturing register and leaf buffer back. The clock gates, the register files' clock pins and
-the upper tree keep their cells, so the insertion delay does not grow. On run release7 the cells draw
-28.1 mW against 29.6 mW before (45.3 mW in all).
+register, as long as none of them then arrives after it. A twin is given back where it raises a data slew
+past 300 ps at SS or a register clock slew past 57 ps at TT. Hold is checked again at FF, where a path
+below 5 ps gets its capturing register and leaf buffer back. The clock gates, the register files' clock
+pins and the upper tree keep their cells, so the insertion delay does not grow.
 
-The revised flow of release 1.4 (section Clock tree) takes the clock power at its cause. Its leaves are
-smaller, and no dummy load switches. With the same ECO its cells drew 26.18 mW in run power3, with the
-clock at 4.68 mW against 6.31 mW, and 26.88 mW in run power6, whose leaf balance, larger scan flops and
-hold buffers on functional paths gave some of it back. Neither run is signed off.
+The revised tree of release 1.4 (section Clock tree) takes the clock power at its cause, since its
+leaves are smaller and no dummy load switches. In run release9 the standard cells draw 27.04 mW at TT in
+the ``workload`` run, 5.20 mW of it in the clock network, against 29.55 mW in release 1.2 (44.28 mW in all
+with the register files). Release 1.4's target of 26.6 mW is not met (``signoff/pending``).
 
 Verification plan
 -----------------

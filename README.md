@@ -6,78 +6,72 @@ words, forwards store data to loads, checks memory ordering, and drains two comm
 cache. A counting signature (four partitions of 64 saturating counters) lets most loads skip the search of
 the store queue. Store addresses and data sit in eight 64x64 two-port register-file macros.
 
-![Routed layout of release 1.2 (run release4), which releases 1.3 and 1.4 keep wire for wire: the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release4_layout.png)
+![Routed layout of release 1.4 as handed off (run release9): the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release9_layout.png)
 
-**Release 1.4 is signed off as run release8 (`runs/release8.rst`), the revised flow with the AXI reset
-mend.** A clean clone of commit f34ef85 with an empty build folder and an empty `HOME` built the design to
-its final database with `make swap`. Fast-forwarded to commit 549ef3b, which adds only the record of run
-power8 (`runs/signoff.csv` among it), the clone ran `make signoff` (exit 0, full run `SIGNOFF PASS lsq: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`, then `make checks`, `make xcheck`,
-`make scan-shift` and `make mbist-netlist`), `signoff run signoff/lsq.toml --release` on the same build
-(the same verdict), `make views` (exit 0, 25 min), `make model-compare` (`PASS model-compare: every port group within 5 ps`) and `make model-compare-fault` (the check failed on the moved arc, as it must). Its routed and final databases are bit for bit run
-power8's. The earlier release 1.4, run release7 at commit c6230fc, carries the AXI reset weakness below.
-Release 1.3 was run release6 (commit 34fc67e), and release 1.2 run release4 (commit 0b46575). To rebuild a
-release, check out its commit.
+## Release status
 
-A weakness of release 1.4 as first signed off (run release7) was found by a probe and is mended in
-commit 5752f32. While both resets were asserted, the clock divider held `axi_clk` stopped, so the AXI
-registers, which are reset synchronously on `axi_clk`, kept their power-up values, and `s_axi_arready` or
-`s_axi_rvalid` could stay high through the reset. The sign-off build's RTL bench, run by hand with
-Verilator's random initial values over 30 seeds, failed 48 of its 360 runs with `AXI valid or ready high
-in reset`, and release7's own final database with 504 unconnected tie cells added failed sign-off's
-gate-level simulation the same way; release7's pass had rested on the start states that its netlist
-happened to get. The divider's gate is now also enabled while both resets stop the divider, so the AXI
-registers load their reset values at the `clk` rate (specification, section Resets). With the mend the
-same 360 runs pass, and `make xcheck` holds the five AXI handshake outputs at 0 from the third `clk` edge
-of the double reset, failing on the old divider from a stopped power-up state (`tests/xcheck/README.md`).
+**Release 1.4 is handed off as run release9 (`runs/release9.rst`), and it is not signed off: both full
+sign-off runs passed, but the project's outline check fails.** A clean clone of commit f937e65 with an
+empty build folder and an empty `HOME` built the final database with `make swap`. After fast-forwards to
+commit 2cc6ef5, which change only documents, bench files, the structure allows and `runs/` (no flow
+stage reads them, and none ran again), `make signoff` ran the full sign-off (`SIGNOFF PASS lsq: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`) and the project's checks, and `signoff
+run signoff/lsq.toml --release` on the same build gave the same verdict. `make xcheck`, `make
+scan-shift` and `make mbist-netlist` passed, and `make checks` failed on the outline alone: the cells,
+taps and macros take 54.52% of the 163-step core, where the target is 54% within 0.5 points. The flow
+takes the 164-step core, the one nearest 54% for this content, from commit ab2ec43, and no routed run
+has built it yet. To rebuild release9, check out commit f937e65 and run `make swap`.
 
-Run power8 (`runs/power8.rst`) is the flow of commit f34ef85, built in a clone of its own before the
-release. Its full sign-off run ended `SIGNOFF PASS lsq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults, record` (the clone had no lock folder beside it, and the run recorded `runs/signoff.csv`), with
-setup +25.6 ps at SS, hold +5.1 ps at FF, clock slew 57.0 ps at TT, 72,629 cells of which 3,362 hold
-cells, and 26.70 mW of standard-cell power at TT in the `workload` run. Against release7 that is 1.42 mW
-less power and 3,138 fewer cells, on a die of 24,397.3 um2 instead of 25,281.7 um2. Runs power3 to power7
-(`runs/`) led there: power7 failed on one collapsed clock branch of 56 um with 75.7 ps of clock slew,
-and the power step's hold session was found never to have given anything back.
+Release9 carries the RTL of commit f937e65, which mends two faults of every earlier release (release8,
+run at commit f34ef85, and before):
 
-The timing models are written from the flat block's own timing over a grid of drivers and loads, one
-corner a session (integration notes, section Timing models). On release7's database `make model-compare`
-passes at SS and at FF: at the interface specification's driver and load every port figure agrees with the
-flat block within 0.05 ps, and at another driver and load (BUFx3, 10 fF) within 1.4 ps. `make
-model-compare-fault` shows the check failing on a model with one hold arc moved 10 ps. Both ran again on
-release8's database with the same verdicts (`runs/release8.rst`). `signoff/pending`
-holds only the three targets of release 1.4 that are not met and the revised flow's smaller outline (next
-paragraphs), under keys of their own that the sign-off command does not judge. The RTL is frozen (section RTL freeze
-below). The specification and the interface specification are in `doc/`, with the design review in
-`doc/design_review.rst`, the power grid in `doc/grid.rst` and the integration notes in
-`doc/integration.rst`. Sign-off is the installed `signoff` command, which the project needs as a tool; only
-its `SIGNOFF PASS` counts as signed off.
+- An AXI4-Lite write whose address and data transferred at different edges was lost, and the master
+  waited for `BVALID` for ever. The write address and write data channels are now independent, as the
+  AMBA protocol requires (interface specification, section AXI4-Lite registers, Handshake).
+- A store-address reuse that took a bank's removal port made the walk skip the entry that it had picked,
+  so that entry was subtracted a cycle or more after the bound of the interface specification (section
+  Signature, Removal). Only extra searches followed, and the filter never missed a store.
 
-Release 1.4 takes power out of the block and keeps every target of the specification and the margins
-that release 1.4 sets (setup at least +20 ps at SS, hold no worse than +4.3 ps at FF). As released, a
-power-recovery step in the threshold-voltage ECO (run power2, `runs/power2.rst`) gives registers, data
-cells and early clock-tree leaves with timing to spare their RVT or LVT twins: the standard cells' power
-at TT in the `workload` run falls from 29.55 mW to 28.12 mW, with setup +27.6 ps at SS and hold +8.5 ps
-at FF, and the cells stay at 75,767.
+The bench runs `+test=axi_tap +axi_split` and `+test=model_cases +removal_reuse` hold both repairs, and
+each fails on the RTL before the mend. `signoff/pending` lists what is not met: the outline check above,
+and the power, cell, hold-cell and `clk` insertion targets of release 1.4 and its smaller outline, under
+keys of their own that the sign-off command does not judge. Sign-off is the installed `signoff` command,
+which the project needs as a tool, and only its `SIGNOFF PASS` together with the project's own checks
+counts as signed off. The specification and the interface specification are in `doc/`, with the design
+review in `doc/design_review.rst`, the power grid in `doc/grid.rst` and the integration notes in
+`doc/integration.rst`.
 
-The revised flow changes the clock tree and the hold repair at their causes (run power1's analysis): no
-dummy loads, one leaf for small gated branches (within 50 um), smaller leaf buffers balanced by arrival,
-delay cells on scan inputs, scan flops that repair may size up, one tie cell for each register file's
-mask pins, a 15 ps routing allowance in the hold repair of port and `clk`-to-`axi_clk` paths, slew
-guards in the power step, and a core of 163 steps, which keeps the smaller design at the specification's
-54% (die 24,397.3 um2 against 25,281.7). The power target of 26.6 mW (best signed-off figure 26.70 mW,
-run power8), the cell target of 71,000 (72,629) and the hold-buffer target of 2,464 (3,362) stand in
-`signoff/pending` with what limits them, as does the smaller outline, since the limits file says that
-later releases keep release 1.2's.
+Release 1.4 takes power out of the block. A power-recovery step in the threshold-voltage ECO gives
+registers, data cells and early clock-tree leaves with timing to spare their RVT or LVT twins, and the
+flow's clock tree and hold repair have no dummy loads, one leaf for small gated branches, smaller leaf
+buffers balanced by arrival and delay cells on scan inputs. Release 1.4's margins (setup at least +20 ps
+at SS, hold no worse than +4.3 ps at FF) are kept. Its targets of 26.6 mW of standard-cell power, 71,000
+cells and 2,464 hold cells are not met (27.04 mW, 73,044 and 3,733 in release9).
+
+## Known weaknesses
+
+- The locked reference model accepts a reuse that delays every other removal of its bank by one edge,
+  so it alone does not catch the first form of the removal fault. The `removal_reuse` cases compute the
+  bound from the specification and do.
+- The bench's AXI checker, in a locked file, takes a write only when both channels transfer together.
+  The `axi_split` master stands it down while it owns the port and checks the port itself, and the
+  bench's own AXI traffic presents the address and data together. No bench run applies an AXI reset
+  while one channel waits for the other.
+- The `axi_split` and `removal_reuse` modules drive and sample the ports at fixed times within the
+  `clk` cycle, so they hold only for the 1.111 ns period that every bench run uses.
+- The four-state run of `make xcheck` from a stopped power-up state forces internal RTL names, so
+  renaming them breaks it.
+- `flow/scripts/eco_hold_swap.tcl` and `flow/scripts/eco_swap.tcl` look cells up by their timing names
+  without the escapes that database names of bracketed instances carry, so such cells are skipped
+  (mostly registers, which the steps leave out anyway).
+- The power step cannot mend input-port paths that lose setup when the RVT leaves move the registers'
+  mean clock arrival.
 
 ## Targets and measured results
 
-Bench figures come from the runs of `make test`. The table has not yet been written again for run release8, whose figures are in `runs/power8.rst` and `runs/release8.rst`; apart from the power and cell rows, which give both, its layout figures come from run release7, built from commit
-c6230fc by `make signoff` on an empty build folder: sign-off's figures from its full run on the final
-database (its record group matched `runs/signoff.csv`), and the project's own checks from `make checks`,
-`make xcheck`, `make scan-shift`, `make mbist-netlist` and `make model-compare` on the same database. Run
-power2 gave the same figures. Release 1.2's figures (runs release4 to release6) are given where release 1.4
-changed them.
+Bench figures come from the runs of `make test`. Layout figures come from run release9: sign-off's from
+its full run inside `make signoff`, and the project's own checks from `make checks`, `make xcheck`,
+`make scan-shift`, `make mbist-netlist` and `make model-compare` on the same final database.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -85,36 +79,36 @@ changed them.
 | searches | at least 950 per 1000 cycles | 980 | bench `workload` |
 | forwarding latency | at most 7 cycles | 7 | bench `latency` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 | `make test` |
-| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +27.6 ps (func, SS); shift +713.9 ps. Release 1.2: +46.0 ps and +755.0 ps | release7, sign-off |
-| hold | clean at every corner | func +32.4 ps SS, +20.7 ps TT, +8.5 ps FF; shift +32.9 ps SS, +20.7 ps TT, +8.5 ps FF. Release 1.2: +4.3 ps FF in both modes | release7, sign-off |
-| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner | release7, sign-off |
-| clock slew | 60 ps | 40.5 ps at TT, the worst of 10,731 clock pins (release 1.2: 39.4 ps) | release7, sign-off |
-| port registers near the mean clock arrival | within 55.6 ps | 27.1 ps at SS, 18.9 ps at TT, 16.2 ps at FF | release7, sign-off |
-| skew | at most 80 ps per clock | `clk` 52.6 ps at SS, 35.9 ps at FF, register-file clock pins included; `axi_clk` 1.9 ps. Sign-off's `clock_skew_ns`, 75.5 ps, spans the registers of both clocks together (integration notes, section Clocks) | release7, `make check-clock` |
-| insertion delay | 350 ps, 420 ps through the divider | 323.9 ps (`clk`), 346.8 ps (`axi_clk`) at SS | release7, `make check-clock` |
-| static IR drop | 2.4% per rail | VDD 1.47%, VSS 1.33% | release7, sign-off |
-| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release7, sign-off |
-| cells | about 50,000 (the plan's estimate) | 75,767 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release7 |
-| utilisation | 54%, 4:3 outline | 53.92% on 179.28 x 134.46 um; die 183.60 x 137.70 um | release7, `make check-outline` |
-| die area | at most 25,300 um2 | 25,281.7 um2 | release7, sign-off |
-| SLVT share | at most 35% of cells | 2.04% (release 1.2: 12.48%) | release7, `make check-slvt` |
-| grid track share | at most 20% of each of M5 to M7 | 9.47%, 15.68%, 7.92% | release7, `make check-grid-tracks` |
-| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release7, `make check-bumps` |
-| full scan | chains through every scanned flop | 16 chains of 666 or 667 flops, 4096 bits shifted through | release7 final netlist, `make scan-shift` |
-| memory test | March C- on all eight macros through the TAP | status 006, no failure | release7 final netlist, `make mbist-netlist` |
-| known outputs after reset | no control output unknown | all 12 control outputs known | release7, `make xcheck` |
-| power | reported | 45.3 mW at TT in the `workload` run, 17.2 mW of it the macros (release 1.2: 46.8 mW) | release7, sign-off |
-| power without the register files (release 1.4) | at most 26.6 mW | 28.12 mW; release 1.2 29.55 mW (run release4, commit 0b46575). Revised flow, not signed off: 26.18 mW (run power3, an earlier state of the revised flow), 26.88 mW (run power6, the flow of commit c664cd0); release8 and power8 (commit f34ef85): 26.70 mW. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `power_mw` less `macro_power_mw` |
-| routed cells (release 1.4) | at most 71,000, hold buffers at most 2,464 | 75,767 cells and 4,928 hold buffers, as release 1.2 (run release4). Revised flow, not signed off: 71,789 and 1,933 (run power3), 72,076 and 3,083 (run power6); release8 and power8: 72,629 and 3,362. Not met, in `signoff/pending` | release7 (commit c6230fc), power3, power6 and power8, sign-off's `placed_cells` |
-| timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.4 ps at BUFx3 and 10 fF, at SS and FF; pass | release7, `make model-compare` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run on the same build | release7 |
+| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +25.1 ps (func, SS); shift +705.2 ps | release9, sign-off |
+| hold | clean at every corner | +15.4 ps SS, +11.9 ps TT, +6.7 ps FF in both modes | release9, sign-off |
+| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner (worst 311.4 ps at SS) | release9, sign-off |
+| clock slew | 60 ps | 58.2 ps at TT, the worst of 10,745 register clock pins | release9, sign-off |
+| port registers near the mean clock arrival | within 55.6 ps | 22.4 ps at SS, 20.1 ps at TT, 19.8 ps at FF | release9, sign-off |
+| skew | at most 80 ps per clock | `clk` 66.6 ps at SS, 50.3 ps at FF, register-file clock pins included; `axi_clk` 4.9 ps at SS. Sign-off's `clock_skew_ns`, 102.5 ps, spans the registers of both clocks together (integration notes, section Clocks) | release9, `make check-clock` |
+| insertion delay | 350 ps, 420 ps through the divider | 334.3 ps (`clk`), 370.2 ps (`axi_clk`) at SS; release 1.4 keeps 330 ps for `clk`, not met | release9, `make check-clock` |
+| static IR drop | 2.4% per rail | VDD 1.52%, VSS 1.69% | release9, sign-off |
+| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release9, sign-off |
+| cells | about 50,000 (the plan's estimate) | 73,044 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release9, sign-off |
+| utilisation | 54% (within 0.5 points), 4:3 outline | 54.52% on 176.04 x 132.03 um, not met; die 180.36 x 135.27 um | release9, `make check-outline` |
+| die area | at most 25,300 um2 | 24,397.3 um2 | release9, sign-off |
+| SLVT share | at most 35% of cells | 2.22% | release9, `make check-slvt` |
+| grid track share | at most 20% of each of M5 to M7 | 9.40%, 15.87%, 8.08% | release9, `make check-grid-tracks` |
+| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release9, `make check-bumps` |
+| full scan | chains through every scanned flop | 16 chains of 667 or 668 flops, 4096 bits shifted through | release9 final netlist, `make scan-shift` |
+| memory test | March C- on all eight macros through the TAP | status 006, no failure | release9 final netlist, `make mbist-netlist` |
+| known outputs after reset | no control output unknown | all 12 control outputs known, the 5 AXI handshake outputs at 0 through the reset | release9, `make xcheck` |
+| power | reported | 44.3 mW at TT in the `workload` run, 17.2 mW of it the macros | release9, sign-off |
+| power without the register files (release 1.4) | at most 26.6 mW | 27.04 mW, not met (release 1.2: 29.55 mW; best signed-off 26.70 mW in run power8, on the RTL before the repair) | release9, sign-off's `power_mw` less `macro_power_mw` |
+| routed cells (release 1.4) | at most 71,000, hold cells at most 2,464 | 73,044 cells and 3,733 hold cells, not met (run power8: 72,629 and 3,362) | release9, sign-off's `placed_cells`; hold cells counted on the final database |
+| timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.2 ps at BUFx3 and 10 fF, at SS and FF; pass. `make model-compare-fault` fails on the model with one hold arc moved 10 ps, as it must | release9, `make model-compare` |
+| sign-off | SIGNOFF PASS and the project's checks | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run; `make checks` fails on the outline | release9 |
 
 ## RTL freeze
 
-The RTL is frozen from this version on. The full run on route6 found nothing in the RTL to change: the
-bench, coverage, mutants, gate simulation of both netlists, equivalence, the RTL match and the crossings
-pass, and every open item is physical. An RTL change now needs a reason from a report, a review or a
-failing test, stated in its commit.
+The RTL is frozen. Since the freeze it has changed for failing tests only: commit 5752f32 lets the AXI
+registers load their reset values while both resets stop the clock divider, and commit f937e65 mends the
+write channel and the removal walk. An RTL change needs a reason from a report, a review or a failing
+test, stated in its commit.
 
 ## Using the repository
 
@@ -138,14 +132,9 @@ failing test, stated in its commit.
 | `make axi-reset` | the bench check of `s_axi_aresetn` seen to count its changes and to fail two runs that move the port against its rule |
 | `make cell-count` | the RTL synthesised again with its units kept apart, and its cells counted per unit |
 
-CI (`.ci/run`, that is `make ci`) took 21 min 36 s in a clean clone with an empty HOME on an otherwise idle
-15-core machine, at commit 130e074, and 61 minutes before its flow was cut to global placement. At commit
-ce3194b it passed in 27 min 49 s beside the release run. On the 166-step core the routability passes of
-global placement ran 26 rounds, so CI's global placement leaves them out: at commit 62f1793, with them, CI
-passed in 32 min 14 s (global placement 14 min 16 s), and at commit 3b614ff, without them, in 30 min 30 s
-(global placement 9 min 30 s), both beside flow runs on the same machine. At commit 5e5a684 it passed in
-22 min 21 s on the otherwise idle machine (global placement 6 min 54 s), and at commit 47a1f0e in 20 min
-47 s. At commit 51f034f, on the machine of run release5 and beside its release run, it passed in 12 min 9 s. At commit c6230fc, beside run release7's flow and a `make views` run, it passed in 11 min 12 s. At commit c664cd0 its floorplan check failed (the cells of the revised flow grow less than the check's range allowed), and at commit 1a2e209, beside run power6's detailed route, it passed in 21 min 57 s. At commit ae5f9dc, beside gate-level probe runs, it passed in 17 min 26 s. At commit f01637d, beside run release8's detailed route, it passed in 19 min 33 s.
+CI (`.ci/run`, that is `make ci`) runs in a clean clone with an empty `HOME`. Its global placement
+leaves out the routability passes, which only spread cells against congestion and took 26 rounds on the
+166-step core. At commit f01637d, beside a detailed route, it passed in 19 min 33 s.
 
 Tools: the installed `signoff` command (version 1.6d) is the project's sign-off and is needed for `make test`;
 Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7
