@@ -78,9 +78,9 @@ Bumps
 -----
 
 The bumps are 16 um pads on a 50 um lattice centred on the die, VDD and VSS in a checkerboard, 4 columns by 3
-rows. On the 181.44 x 136.08 um die of the flow's 164-step core, whose list ``signoff/lsq_bumps.toml``
-holds, the first pad centre lies at 15.72 um and 18.04 um from the south-west corner (at 15.18 um and
-17.635 um on the 180.36 x 135.27 um die of run release9). Each pad feeds the M9 straps of its own net that pass under it, at both pad edges and the centre line. ``scripts/bumps.tcl``
+rows. On the 181.44 x 136.08 um die of the 164-step core (run release10), whose list
+``signoff/lsq_bumps.toml`` holds, the first pad centre lies at 15.72 um and 18.04 um from the south-west
+corner. Each pad feeds the M9 straps of its own net that pass under it, at both pad edges and the centre line. ``scripts/bumps.tcl``
 writes these points into ``signoff/lsq_bumps.toml``, which the sign-off configuration includes as its power
 sources, and ``make check-bumps`` checks the pattern. With straps every 6 um, each pad lies over three
 straps of its net (nine points a pad). In run route6, with straps every 10 um, a VDD pad covered one VDD

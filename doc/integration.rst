@@ -7,11 +7,9 @@ registers and the rules that its neighbours keep are given in the interface spec
 floorplan, clocks and budgets in the design specification. We refer to their sections here rather than
 repeat them.
 
-The figures in these notes come from run release9, which is release 1.4 as handed off, built from a clean
+The figures in these notes come from run release10, which is release 1.4 as handed off, built from a clean
 checkout with an empty build folder and an empty ``HOME`` and kept in the tables, each row with the step
 that gave it. Sign-off's figures come from its full runs on the final database, which ended SIGNOFF PASS.
-The project's outline check fails on it (54.52% utilisation against 54% within 0.5 points), so the release
-is not signed off (README).
 Figures that rest on the register files' typical-only Liberty view are estimates.
 
 Outline and pins
@@ -21,7 +19,7 @@ The block is placed with its west edge toward the address pipes and its east edg
 Its outline is derived in the design specification (section Outline). The abstract view obstructs M1
 to M9 over the whole die, so the top routes nothing across the block and reaches it only at its edge pins.
 
-.. list-table:: Outline, run release9
+.. list-table:: Outline, run release10
    :header-rows: 1
    :widths: 34 40 26
 
@@ -29,10 +27,10 @@ to M9 over the whole die, so the top routes nothing across the block and reaches
      - Value
      - Source
    * - Die
-     - 180.36 x 135.27 um
+     - 181.44 x 136.08 um
      - ``signoff`` placement, full run
    * - Core, utilisation
-     - 176.04 x 132.03 um, 54.52%, outside the target of 54% within 0.5 points
+     - 177.12 x 132.84 um, 53.86% (54% within 0.5 points is the target)
      - ``signoff`` placement, full run
 
 Each port group has its own edge, as the data flow runs (design specification, section Pins). The order of
@@ -90,12 +88,12 @@ The timing models count their arcs from the edge at the ``clk`` pin (section Tim
 the insertion delay themselves.
 
 The insertion delay is capped at 350 ps (design specification, section Clocks, resets and modes) so that the
-chip can balance the tap against the cache's insertion. On run release9 the insertion delay and the skew
+chip can balance the tap against the cache's insertion. On run release10 the insertion delay and the skew
 meet their limits with the register-file clock pins included, and every port register lies within its
 window of the mean arrival. The power step slowed some early leaf buffers of the tree, and no register
 arrives after the latest register of its clock before that step.
 
-.. list-table:: Clock arrival at the block's sinks, run release9, final database, ``func`` mode (ps)
+.. list-table:: Clock arrival at the block's sinks, run release10, final database, ``func`` mode (ps)
    :header-rows: 1
    :widths: 40 16 16 28
 
@@ -104,47 +102,47 @@ arrives after the latest register of its clock before that step.
      - FF
      - Source
    * - ``clk`` mean arrival at the registers, from which the port budgets count
-     - 308.8
-     - 197.3
+     - 308.7
+     - 197.9
      - ``signoff`` clocks
    * - ``clk`` port registers, largest distance from the mean (limit 55.6)
-     - 22.4
-     - 19.8
+     - 28.4
+     - 23.6
      - ``signoff`` clocks
    * - ``clk`` registers, earliest to latest
-     - 267.7 to 334.3
-     - 172.1 to 222.4
+     - 277.9 to 333.5
+     - 179.2 to 221.5
      - ``make check-clock``
    * - ``clk`` register-file clock pins, earliest to latest
-     - 296.6 to 311.5
-     - 191.8 to 204.0
+     - 290.7 to 322.0
+     - 185.1 to 207.4
      - ``make check-clock``
    * - ``clk`` insertion at the latest sink, a register (limit 350)
-     - 334.3
-     - 222.4
+     - 333.5
+     - 221.5
      - ``make check-clock``
    * - ``clk`` skew over every sink (limit 80)
-     - 66.6
-     - 50.3
+     - 55.7
+     - 42.3
      - ``make check-clock``
    * - ``axi_clk`` registers, earliest to latest (limit 420)
-     - 365.3 to 370.2
-     - 233.7 to 242.3
+     - 367.7 to 370.9
+     - 236.2 to 243.7
      - ``make check-clock``
 
 Two skew figures are reported, and they span different sinks. ``make check-clock`` takes each clock alone,
 at SS and at FF, over its registers and, for ``clk``, the register files' clock pins too, and holds each to
-the specification's 80 ps limit: 66.6 ps at SS and 50.3 ps at FF for ``clk``, 4.9 ps at SS and 8.6 ps at FF
-for ``axi_clk``. Sign-off's ``clock_skew_ns`` reads 102.5 ps on run release9. It equals the distance from
-the earliest ``clk`` register (267.7 ps) to the latest ``axi_clk`` register (370.2 ps) at SS, which ``make
+the specification's 80 ps limit: 55.7 ps at SS and 42.3 ps at FF for ``clk``, 3.2 ps at SS and 7.5 ps at FF
+for ``axi_clk``. Sign-off's ``clock_skew_ns`` reads 93.1 ps on run release10. It equals, to 0.1 ps, the
+distance from the earliest ``clk`` register (277.9 ps) to the latest ``axi_clk`` register (370.9 ps) at SS, which ``make
 check-clock`` lists. It therefore spans the registers of both clocks together, counts the extra insertion
 of the divider's gate on the ``axi_clk`` branch, and leaves out the register-file pins. The 80 ps limit is held to the figures of ``make check-clock``. Every
 path between the two clocks is timed with the real arrival at both ends, so the distance between the two
 branches is no margin that the top must keep.
 
-The tightest hold margin in the block is 6.7 ps at FF in both modes, on top of the 10 ps hold uncertainty,
-on internal paths such as ``g_load_input[0].addr[42]`` to ``u_search.g_held[0].held_q[42]`` (sign-off's
-hold reports at FF, run release9). The tightest port figures are given under Timing models.
+The tightest hold margin in the block is 6.0 ps at FF in both modes, on top of the 10 ps hold uncertainty,
+on an internal path from ``u_load_cam.g_entry[91].entry_mask_q[5]`` to ``u_load_cam.g_entry[85].entry_mask_q[7]``
+(sign-off's hold reports at FF, run release10). The tightest port figures are given under Timing models.
 
 The block makes ``axi_clk`` itself from ``clk`` and never exports it. The AXI side sees it only through
 ``s_axi_phase`` (section AXI phase). ``tap_tck`` is asynchronous to ``clk``. In the ``shift`` mode ``clk``
@@ -246,7 +244,7 @@ instead. At 1.25 times the workload's power, the chip's grid, bumps and package 
 in the last row of the table, per rail, at the block's pads. VSS is the tighter rail. The share follows the
 block's drop of each run and is taken again from the run that the chip integrates.
 
-.. list-table:: Power and static drop, run release9
+.. list-table:: Power and static drop, run release10
    :header-rows: 1
    :widths: 34 40 26
 
@@ -254,21 +252,21 @@ block's drop of each run and is taken again from the run that the chip integrate
      - Value
      - Source
    * - Power of the peak workload (``workload`` run, TT, 0.70 V)
-     - 44.3 mW, of which 17.2 mW the register files, 5.2 mW the clock network and 1.1 mW leakage
+     - 44.1 mW, of which 17.2 mW the register files, 5.1 mW the clock network and 1.1 mW leakage
        (release 1.2: 46.8 mW, 7.0 mW in the clock network)
      - ``signoff`` power, full run
    * - Bump pads and feed points
-     - 12 pads, 54 VDD and 54 VSS points on M9, farthest point of the die 67.2 um (VDD) and 67.5 um
+     - 12 pads, 45 VDD and 54 VSS points on M9, farthest point of the die 67.7 um (VDD) and 68.2 um
        (VSS) from its pads
      - ``make check-bumps``, final database
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 1.52% (10.6 mV), VSS 1.69% (11.8 mV)
+     - VDD 1.19% (8.3 mV), VSS 1.34% (9.4 mV)
      - ``signoff`` ir, full run
    * - Static drop at 1.25 times that power (limit 3%)
-     - VDD 1.90% (13.3 mV), VSS 2.11% (14.8 mV)
+     - VDD 1.49% (10.4 mV), VSS 1.67% (11.7 mV)
      - The row above times 1.25
    * - Share of the 3% (21.0 mV) left for the chip's grid, bumps and package
-     - VDD 1.10% (7.7 mV), VSS 0.89% (6.2 mV)
+     - VDD 1.51% (10.6 mV), VSS 1.33% (9.3 mV)
      - 3% less the row above
 
 Test access
@@ -336,7 +334,7 @@ netlist written from the final database in Icarus, with the kit's cell models an
 output, and check function only. Timing in the ``shift`` mode is sign-off's. No test patterns have been
 generated for the block, and only the shift path of the chains has been simulated.
 
-.. list-table:: Test results, run release9
+.. list-table:: Test results, run release10
    :header-rows: 1
    :widths: 28 46 26
 
@@ -355,7 +353,7 @@ generated for the block, and only the shift path of the chains has been simulate
        eight register files over all 64 rows
      - ``make mbist-netlist``, final netlist
    * - ``shift`` mode timing
-     - Setup +705.2 ps at SS. Hold +15.4 ps at SS, +11.9 ps at TT and +6.7 ps at FF
+     - Setup +698.8 ps at SS. Hold +7.8 ps at SS, +7.6 ps at TT and +6.0 ps at FF
      - ``signoff`` slack, full run
 
 Views
@@ -397,7 +395,7 @@ The constraint files keep the driving cell and the 5 fF loads of the interface s
 extraction rules hold a single process model, so there is one SPEF, and both timing models are written
 from it. Only the cells' Liberty differs between the corners.
 
-The views were written by ``make views`` from run release9's final database after the threshold-voltage
+The views were written by ``make views`` from run release10's final database after the threshold-voltage
 ECO, with its own extraction.
 
 Timing models
@@ -466,7 +464,7 @@ the 10 ps hold uncertainty, so that a model's error cannot take up the margin th
 the top. ``make model-compare-fault`` moves the hold arc of ``ld_addr[105]`` in the SS model 10 ps earlier
 and must see the check fail on that port alone.
 
-On the final database of run release9, the check passes at both corners and both boundaries. The table
+On the final database of run release10, the check passes at both corners and both boundaries. The table
 gives, for each group, the flat block and the model at the group's tightest port in the flat block, in ps,
 at the constraints' boundary, with the largest difference (model minus flat) at any port of the group at
 either boundary. A later setup requirement, an earlier hold requirement, a later earliest clock-to-output
@@ -475,46 +473,46 @@ or an earlier latest clock-to-output would make the model optimistic.
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
 Ports        Figure                     SS flat  SS model  SS largest  FF flat  FF model  FF largest
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
-``ld_*``     setup required             807.4    807.4     +0.4        997.2    997.2     +0.1
-``ld_*``     hold required              208.3    208.3     -0.2        155.8    155.8     -0.1
-``sta_*``    setup required             818.1    818.1     -0.7        993.5    993.5     -0.2
-``sta_*``    hold required              219.7    219.7     -1.0        154.2    154.2     -0.3
-``std_*``    setup required             982.7    982.7     -1.0        1068.6   1068.6    -0.4
-``std_*``    hold required              256.3    256.3     -1.2        164.0    164.0     -0.3
-``cmt_*``    setup required             1124.1   1124.1    +0.4        1150.5   1150.5    +0.1
-``cmt_*``    hold required              228.8    228.8     +0.0        170.2    170.2     +0.0
-``cmt_*``    clock to output, latest    638.5    638.5     -0.2        360.5    360.5     +0.2
-``cmt_*``    clock to output, earliest  532.9    532.9     +0.4        313.6    313.6     +0.3
-``flush_*``  setup required             978.1    978.1     +0.4        1048.9   1048.9    +0.1
-``flush_*``  hold required              246.7    246.7     -0.8        161.7    161.7     -0.3
-``rst_n``    setup required             972.4    972.4     +0.4        1061.5   1061.5    +0.1
-``rst_n``    hold required              194.0    194.0     -0.1        156.5    156.5     +0.0
-``drn_*``    setup required             910.0    910.0     -0.2        980.8    980.8     -0.1
-``drn_*``    hold required              203.1    203.1     -0.6        152.0    152.0     -0.2
-``drn_*``    clock to output, latest    644.1    644.1     -0.2        352.7    352.7     -0.1
-``drn_*``    clock to output, earliest  400.2    400.2     +0.3        245.9    245.9     +0.2
-``fwd_*``    clock to output, latest    719.1    719.1     -0.2        395.1    395.1     -0.1
-``fwd_*``    clock to output, earliest  446.1    446.1     +0.3        265.5    265.5     +0.1
-``s_axi_*``  setup required             1641.4   1641.4    +0.3        1981.3   1981.3    +0.1
-``s_axi_*``  hold required              172.3    172.3     -0.2        142.5    142.5     +0.0
-``s_axi_*``  clock to output, latest    603.7    603.7     +0.2        346.7    346.7     +0.2
-``s_axi_*``  clock to output, earliest  448.4    448.4     +0.4        264.1    264.1     +0.3
-``tap_*``    setup required             9906.6   9906.6    -0.1        9944.0   9944.0    +0.2
-``tap_*``    hold required              9.4      9.4       -0.2        20.4     20.4      +0.1
-``tap_*``    clock to output, latest    10269.9  10269.9   -0.1        10132.4  10132.4   +0.1
-``tap_*``    clock to output, earliest  10224.0  10224.0   +0.0        10114.5  10114.5   +0.2
-``scan_*``   setup required             1038.1   1038.1    +0.4        1119.0   1119.0    +0.1
-``scan_*``   hold required              256.9    256.9     -0.2        170.5    170.5     -0.1
-``scan_*``   clock to output, latest    603.4    603.4     -0.5        356.5    356.5     -0.1
-``scan_*``   clock to output, earliest  438.1    438.1     +0.4        260.4    260.4     +0.1
+``ld_*``     setup required             803.7    803.7     +0.5        998.3    998.3     +0.2
+``ld_*``     hold required              209.5    209.5     -0.2        157.8    157.8     -0.1
+``sta_*``    setup required             811.3    811.3     -0.9        979.2    979.2     +0.3
+``sta_*``    hold required              230.0    230.0     -0.9        158.3    158.3     -0.4
+``std_*``    setup required             947.2    947.2     -1.0        1047.8   1047.8    -0.4
+``std_*``    hold required              269.2    269.2     -1.3        172.7    172.7     -0.4
+``cmt_*``    setup required             1109.9   1109.9    +0.5        1147.5   1147.5    +0.1
+``cmt_*``    hold required              204.9    204.9     -0.1        159.4    159.4     -0.1
+``cmt_*``    clock to output, latest    646.9    646.9     -0.2        363.4    363.4     -0.1
+``cmt_*``    clock to output, earliest  544.6    544.6     +0.1        308.4    308.4     +0.1
+``flush_*``  setup required             966.8    966.8     +0.5        1063.0   1063.0    -0.2
+``flush_*``  hold required              231.1    231.1     -0.9        166.0    166.0     -0.3
+``rst_n``    setup required             983.1    983.1     +0.5        1059.0   1059.0    +0.1
+``rst_n``    hold required              190.0    190.0     -0.1        151.5    151.5     +0.0
+``drn_*``    setup required             907.8    907.8     +0.4        960.4    960.4     +0.1
+``drn_*``    hold required              202.5    202.5     -0.1        149.0    149.0     -0.1
+``drn_*``    clock to output, latest    657.2    657.2     -0.3        355.3    355.3     -0.1
+``drn_*``    clock to output, earliest  393.4    393.4     +0.3        237.3    237.3     +0.2
+``fwd_*``    clock to output, latest    766.5    766.5     -0.4        413.5    413.5     -0.2
+``fwd_*``    clock to output, earliest  440.5    440.5     +0.3        261.4    261.4     +0.2
+``s_axi_*``  setup required             1642.8   1642.8    +0.4        1976.7   1976.7    +0.1
+``s_axi_*``  hold required              154.4    154.4     -0.2        143.7    143.7     -0.1
+``s_axi_*``  clock to output, latest    626.2    626.2     -0.2        356.8    356.8     +0.2
+``s_axi_*``  clock to output, earliest  457.6    457.6     +0.5        270.7    270.7     +0.3
+``tap_*``    setup required             9862.1   9862.1    -0.1        9928.6   9928.6    +0.2
+``tap_*``    hold required              12.1     12.1      -0.3        21.5     21.5      +0.1
+``tap_*``    clock to output, latest    10273.9  10273.9   -0.1        10134.8  10134.8   +0.1
+``tap_*``    clock to output, earliest  10226.7  10226.7   -0.1        10116.1  10116.1   +0.1
+``scan_*``   setup required             1043.5   1043.5    +0.5        1124.4   1124.4    -0.2
+``scan_*``   hold required              246.8    246.8     -0.6        165.9    165.9     -0.2
+``scan_*``   clock to output, latest    659.7    659.7     -0.3        367.0    367.0     -0.1
+``scan_*``   clock to output, earliest  412.7    412.7     +0.8        247.0    247.0     +0.2
 ===========  =========================  =======  ========  ==========  =======  ========  ==========
 
 At the constraints' boundary every point is a point of the grid, and the model gives the flat block's
 figures to 0.05 ps. At the other boundary the tables interpolate between their points, and the largest
-difference is 1.2 ps (``std_*`` hold at SS). With the arrivals that the block's own budgets give, the worst
-slack at any port is the same in the model and in the flat block at the constraints' boundary: setup 25.1
-ps (``drn_ready``) and hold 30.9 ps (``scan_in[11]``) at SS, setup 214.7 ps (``drn_ready``) and hold
-12.9 ps (``scan_in[11]``) at FF.
+difference is 1.3 ps (``std_*`` hold at SS). With the arrivals that the block's own budgets give, the worst
+slack at any port is the same in the model and in the flat block at the constraints' boundary: setup 20.7
+ps (``drn_ready``) and hold 16.1 ps (``std_data[68]``) at SS, setup 193.7 ps (``drn_ready``) and hold
+11.5 ps (``std_data[68]``) at FF.
 
 The models reproduce the flat block only as far as a Liberty cell can. The requirement of an input does not
 depend on the load of any output in them, nor the clock-to-output on any input's driver, which holds in the

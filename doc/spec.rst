@@ -655,10 +655,11 @@ the design from run release2 to release 1.4 as released (run release7).
 
 The revision of release 1.4 takes tree and hold cells out (section Clock tree). Run power1 estimated its
 cells, taps and macros at the tree stage at 12,573 um2, which is 52.2% of the 166-step core and 54.1% of
-a core of 163 steps, 176.04 x 132.03 um, in a die of 180.36 x 135.27 um (24,397.3 um2). Run release9, the
-design handed off, routes 12,672 um2 on it (10,684 um2 of cells, 115.7 um2 of taps and the macros), which
-is 54.52%, outside the 0.5 points. The nearest 4:3 core to 54% for that content is 164 steps, 177.12 x
-132.84 um at 53.9%, and the flow takes it, in a die of 181.44 x 136.08 um (24,690.4 um2). The die stays
+a core of 163 steps, 176.04 x 132.03 um, in a die of 180.36 x 135.27 um (24,397.3 um2). With the repaired
+write channel, run release9 routed 12,672 um2 on that core (10,684 um2 of cells, 115.7 um2 of taps and the
+macros), which is 54.52%, outside the 0.5 points. The nearest 4:3 core to 54% for that content is 164
+steps, 177.12 x 132.84 um, and the flow takes it, in a die of 181.44 x 136.08 um (24,690.4 um2). Run
+release10, the design handed off, routes 53.86% on it. The die stays
 under the limit of 25,300 um2, but it is no longer release 1.2's, which the limits file says later
 releases keep; the change stands in ``signoff/pending``.
 
@@ -720,7 +721,7 @@ edges), with pins at least two tracks apart. The east pins keep 5 um below the a
      - 2.1
      - 5%
 
-The lengths are those of run release9's 163-step core. Every edge fits on one layer, and the east edge,
+The lengths are those of run release9's 163-step core, 0.6% shorter than the 164-step core's. Every edge fits on one layer, and the east edge,
 the tightest, keeps about half of its length free. ``clk``
 enters at the south-west corner, where the core's spine taps it.
 
@@ -802,7 +803,7 @@ Power grid
 
 Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 followpin rails, M5, M6
 and M7 straps, and wide M8 and M9 straps, fed from bumps on a 50 um pitch in a VDD and VSS checkerboard. The
-bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 180.36 x 135.27 um die
+bumps are 16 um pads on a 50 um lattice centred on the die, which gives 4 x 3 pads on the 181.44 x 136.08 um die
 and puts a pad of each rail over the macro array and over the CAMs. Each pad feeds the M9 straps of its net
 that pass under it. The peak current lands under the CAMs and macros, where routing is densest, so the
 strap widths there are chosen from the drop map and the track budget together.
@@ -1006,11 +1007,11 @@ each of VDD and VSS.
      - 16 mW
      - Requirements
    * - Cells, clock tree and leakage in the peak workload
-     - 27.0 mW (44.3 mW in all, of which 17.2 mW the macros at their Liberty energy)
-     - ``signoff`` power on run release9, ``workload`` run
+     - 26.9 mW (44.1 mW in all, of which 17.2 mW the macros at their Liberty energy)
+     - ``signoff`` power on run release10, ``workload`` run
    * - Static drop per rail at the workload's power
-     - at most 2.4% (16.8 mV); VDD 1.52% (10.6 mV), VSS 1.69% (11.8 mV)
-     - ``signoff`` ir on run release9
+     - at most 2.4% (16.8 mV); VDD 1.19% (8.3 mV), VSS 1.34% (9.4 mV)
+     - ``signoff`` ir on run release10
    * - Strap widths and pitches per layer, share of M5 to M7 tracks, peak drop map
      - in the grid note
      - The grid note, from run route7
@@ -1030,8 +1031,8 @@ below 5 ps gets its capturing register and leaf buffer back. The clock gates, th
 pins and the upper tree keep their cells, so the insertion delay does not grow.
 
 The revised tree of release 1.4 (section Clock tree) takes the clock power at its cause, since its
-leaves are smaller and no dummy load switches. In run release9 the standard cells draw 27.04 mW at TT in
-the ``workload`` run, 5.20 mW of it in the clock network, against 29.55 mW in release 1.2 (44.28 mW in all
+leaves are smaller and no dummy load switches. In run release10 the standard cells draw 26.88 mW at TT in
+the ``workload`` run, 5.15 mW of it in the clock network, against 29.55 mW in release 1.2 (44.10 mW in all
 with the register files). Release 1.4's target of 26.6 mW is not met (``signoff/pending``).
 
 Verification plan

@@ -304,7 +304,19 @@ the first run to GDS, and route7, slack is sign-off's on the extracted layout.
      - 10,684
      - 176.04 x 132.03
 
+   * - release10
+     - as release9, on the 164-step core
+     - GDS, views, full sign-off and ``--release``; SIGNOFF PASS, every project check passed
+     - +20.7 (func, SS, sign-off)
+     - 0.0
+     - +6.0 (func, FF), sign-off
+     - 0
+     - 0 (router)
+     - 73,075 cells
+     - 10,684
+     - 177.12 x 132.84
+
 Records: ``place1.rst``, ``place3.rst``, ``place4.rst``, ``cts5.rst``, ``route6.rst``, ``route7.rst``, ``route8.rst``,
-``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed), ``power2.rst`` (power recovery by threshold-voltage twins), ``release7.rst`` (release 1.4), ``power3.rst`` to ``power8.rst`` (the revised tree, hold repair, outline and AXI reset mend for release 1.4), ``release8.rst`` (release 1.4 revised), ``release9.rst`` (release 1.4 with the RTL repair), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
+``route9.rst``, ``release1.rst``, ``release2.rst``, ``release3.rst``, ``release4.rst``, ``release5.rst`` and ``release6.rst``, ``power1.rst`` (tree-stage trials for release 1.4, not routed), ``power2.rst`` (power recovery by threshold-voltage twins), ``release7.rst`` (release 1.4), ``power3.rst`` to ``power8.rst`` (the revised tree, hold repair, outline and AXI reset mend for release 1.4), ``release8.rst`` (release 1.4 revised), ``release9.rst`` (release 1.4 with the RTL repair), ``release10.rst`` (the same on the 164-step core), with layout pictures ``place3_layout.png``, ``place4_layout.png``, ``route6_layout.png``,
 ``route7_layout.png``, ``route9_layout.png``, ``release1_layout.png``, ``release3_layout.png``,
-``release4_layout.png``, ``power6_layout.png``, ``power8_layout.png`` and ``release9_layout.png``.
+``release4_layout.png``, ``power6_layout.png``, ``power8_layout.png``, ``release9_layout.png`` and ``release10_layout.png``.

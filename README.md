@@ -6,24 +6,25 @@ words, forwards store data to loads, checks memory ordering, and drains two comm
 cache. A counting signature (four partitions of 64 saturating counters) lets most loads skip the search of
 the store queue. Store addresses and data sit in eight 64x64 two-port register-file macros.
 
-![Routed layout of release 1.4 as handed off (run release9): the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release9_layout.png)
+![Routed layout of release 1.4 as handed off (run release10): the eight register files in the north-east, logic to the west and south, the clock pin at the south-west corner](runs/release10_layout.png)
 
 ## Release status
 
-**Release 1.4 is handed off as run release9 (`runs/release9.rst`), and it is not signed off: both full
-sign-off runs passed, but the project's outline check fails.** A clean clone of commit f937e65 with an
-empty build folder and an empty `HOME` built the final database with `make swap`. After fast-forwards to
-commit 2cc6ef5, which change only documents, bench files, the structure allows and `runs/` (no flow
-stage reads them, and none ran again), `make signoff` ran the full sign-off (`SIGNOFF PASS lsq: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`) and the project's checks, and `signoff
-run signoff/lsq.toml --release` on the same build gave the same verdict. `make xcheck`, `make
-scan-shift` and `make mbist-netlist` passed, and `make checks` failed on the outline alone: the cells,
-taps and macros take 54.52% of the 163-step core, where the target is 54% within 0.5 points. The flow
-takes the 164-step core, the one nearest 54% for this content, from commit ab2ec43, and no routed run
-has built it yet. To rebuild release9, check out commit f937e65 and run `make swap`.
+**Release 1.4 is signed off as run release10 (`runs/release10.rst`).** A clean clone of commit ab2ec43
+with an empty build folder and an empty `HOME` built the final database with `make swap`. After a
+fast-forward to commit 4b3fb18, which changes only documents, `runs/` and the bump list that sign-off
+reads (no flow stage ran again), `make signoff` ran the full sign-off (`SIGNOFF PASS lsq: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`) and the project's checks (`make checks`, `make
+xcheck`, `make scan-shift`, `make mbist-netlist`), which all passed, and `signoff run signoff/lsq.toml
+--release` on the same build gave the same verdict. `make views` wrote the hand-off views from that database, `make model-compare` passed (`PASS model-compare: every port group within 5 ps`) and `make model-compare-fault` failed on the moved arc, as it must. To rebuild release10, check out commit
+ab2ec43 and run `make signoff`.
 
-Release9 carries the RTL of commit f937e65, which mends two faults of every earlier release (release8,
-run at commit f34ef85, and before):
+Run release9 (`runs/release9.rst`) laid out the same RTL on the 163-step core and passed both full
+sign-off runs, but its 54.52% utilisation failed the project's outline check, so the flow takes the
+164-step core from commit ab2ec43.
+
+Release 1.4 as handed off carries the RTL of commit f937e65, which mends two faults of every earlier
+release (release8, run at commit f34ef85, and before):
 
 - An AXI4-Lite write whose address and data transferred at different edges was lost, and the master
   waited for `BVALID` for ever. The write address and write data channels are now independent, as the
@@ -33,8 +34,8 @@ run at commit f34ef85, and before):
   Signature, Removal). Only extra searches followed, and the filter never missed a store.
 
 The bench runs `+test=axi_tap +axi_split` and `+test=model_cases +removal_reuse` hold both repairs, and
-each fails on the RTL before the mend. `signoff/pending` lists what is not met: the outline check above,
-and the power, cell, hold-cell and `clk` insertion targets of release 1.4 and its smaller outline, under
+each fails on the RTL before the mend. `signoff/pending` lists what is not met: the power, cell,
+hold-cell and `clk` insertion targets of release 1.4 and its outline, which is not release 1.2's, under
 keys of their own that the sign-off command does not judge. Sign-off is the installed `signoff` command,
 which the project needs as a tool, and only its `SIGNOFF PASS` together with the project's own checks
 counts as signed off. The specification and the interface specification are in `doc/`, with the design
@@ -46,7 +47,7 @@ registers, data cells and early clock-tree leaves with timing to spare their RVT
 flow's clock tree and hold repair have no dummy loads, one leaf for small gated branches, smaller leaf
 buffers balanced by arrival and delay cells on scan inputs. Release 1.4's margins (setup at least +20 ps
 at SS, hold no worse than +4.3 ps at FF) are kept. Its targets of 26.6 mW of standard-cell power, 71,000
-cells and 2,464 hold cells are not met (27.04 mW, 73,044 and 3,733 in release9).
+cells and 2,464 hold cells are not met (26.88 mW, 73,075 and 3,843 in release10).
 
 ## Known weaknesses
 
@@ -69,7 +70,7 @@ cells and 2,464 hold cells are not met (27.04 mW, 73,044 and 3,733 in release9).
 
 ## Targets and measured results
 
-Bench figures come from the runs of `make test`. Layout figures come from run release9: sign-off's from
+Bench figures come from the runs of `make test`. Layout figures come from run release10: sign-off's from
 its full run inside `make signoff`, and the project's own checks from `make checks`, `make xcheck`,
 `make scan-shift`, `make mbist-netlist` and `make model-compare` on the same final database.
 
@@ -79,29 +80,29 @@ its full run inside `make signoff`, and the project's own checks from `make chec
 | searches | at least 950 per 1000 cycles | 980 | bench `workload` |
 | forwarding latency | at most 7 cycles | 7 | bench `latency` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 | `make test` |
-| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +25.1 ps (func, SS); shift +705.2 ps | release9, sign-off |
-| hold | clean at every corner | +15.4 ps SS, +11.9 ps TT, +6.7 ps FF in both modes | release9, sign-off |
-| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner (worst 311.4 ps at SS) | release9, sign-off |
-| clock slew | 60 ps | 58.2 ps at TT, the worst of 10,745 register clock pins | release9, sign-off |
-| port registers near the mean clock arrival | within 55.6 ps | 22.4 ps at SS, 20.1 ps at TT, 19.8 ps at FF | release9, sign-off |
-| skew | at most 80 ps per clock | `clk` 66.6 ps at SS, 50.3 ps at FF, register-file clock pins included; `axi_clk` 4.9 ps at SS. Sign-off's `clock_skew_ns`, 102.5 ps, spans the registers of both clocks together (integration notes, section Clocks) | release9, `make check-clock` |
-| insertion delay | 350 ps, 420 ps through the divider | 334.3 ps (`clk`), 370.2 ps (`axi_clk`) at SS; release 1.4 keeps 330 ps for `clk`, not met | release9, `make check-clock` |
-| static IR drop | 2.4% per rail | VDD 1.52%, VSS 1.69% | release9, sign-off |
-| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release9, sign-off |
-| cells | about 50,000 (the plan's estimate) | 73,044 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release9, sign-off |
-| utilisation | 54% (within 0.5 points), 4:3 outline | 54.52% on 176.04 x 132.03 um, not met; die 180.36 x 135.27 um | release9, `make check-outline` |
-| die area | at most 25,300 um2 | 24,397.3 um2 | release9, sign-off |
-| SLVT share | at most 35% of cells | 2.22% | release9, `make check-slvt` |
-| grid track share | at most 20% of each of M5 to M7 | 9.40%, 15.87%, 8.08% | release9, `make check-grid-tracks` |
-| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 108 feed points | release9, `make check-bumps` |
-| full scan | chains through every scanned flop | 16 chains of 667 or 668 flops, 4096 bits shifted through | release9 final netlist, `make scan-shift` |
-| memory test | March C- on all eight macros through the TAP | status 006, no failure | release9 final netlist, `make mbist-netlist` |
-| known outputs after reset | no control output unknown | all 12 control outputs known, the 5 AXI handshake outputs at 0 through the reset | release9, `make xcheck` |
-| power | reported | 44.3 mW at TT in the `workload` run, 17.2 mW of it the macros | release9, sign-off |
-| power without the register files (release 1.4) | at most 26.6 mW | 27.04 mW, not met (release 1.2: 29.55 mW; best signed-off 26.70 mW in run power8, on the RTL before the repair) | release9, sign-off's `power_mw` less `macro_power_mw` |
-| routed cells (release 1.4) | at most 71,000, hold cells at most 2,464 | 73,044 cells and 3,733 hold cells, not met (run power8: 72,629 and 3,362) | release9, sign-off's `placed_cells`; hold cells counted on the final database |
-| timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.2 ps at BUFx3 and 10 fF, at SS and FF; pass. `make model-compare-fault` fails on the model with one hold arc moved 10 ps, as it must | release9, `make model-compare` |
-| sign-off | SIGNOFF PASS and the project's checks | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run; `make checks` fails on the outline | release9 |
+| core clock | 1111 ps at SS, 0.63 V, 100 C | setup +20.7 ps (func, SS); shift +698.8 ps | release10, sign-off |
+| hold | clean at every corner | +7.8 ps SS, +7.6 ps TT, +6.0 ps FF in both modes | release10, sign-off |
+| slew | Liberty's and 0.32 ns | no pin over in either mode at any corner (worst 297.2 ps at SS) | release10, sign-off |
+| clock slew | 60 ps | 59.6 ps at TT, the worst of 10,745 register clock pins | release10, sign-off |
+| port registers near the mean clock arrival | within 55.6 ps | 28.4 ps at SS, 23.2 ps at TT, 23.6 ps at FF | release10, sign-off |
+| skew | at most 80 ps per clock | `clk` 55.7 ps at SS, 42.3 ps at FF, register-file clock pins included; `axi_clk` 3.2 ps at SS. Sign-off's `clock_skew_ns`, 93.1 ps, spans the registers of both clocks together (integration notes, section Clocks) | release10, `make check-clock` |
+| insertion delay | 350 ps, 420 ps through the divider | 333.5 ps (`clk`), 370.9 ps (`axi_clk`) at SS; release 1.4 keeps 330 ps for `clk`, not met | release10, `make check-clock` |
+| static IR drop | 2.4% per rail | VDD 1.19%, VSS 1.34% | release10, sign-off |
+| DRC, LVS, routing | clean | clean (no router marker, deck clean, LVS by tracing) | release10, sign-off |
+| cells | about 50,000 (the plan's estimate) | 73,075 routed at `SQ_DEPTH` 64, the smallest allowed depth; the load CAM and the signature, whose sizes the requirements fix, hold 58% of the synthesised cells (specification, section Cell count) | release10, sign-off |
+| utilisation | 54% (within 0.5 points), 4:3 outline | 53.86% on 177.12 x 132.84 um; die 181.44 x 136.08 um | release10, `make check-outline` |
+| die area | at most 25,300 um2 | 24,690.4 um2 | release10, sign-off |
+| SLVT share | at most 35% of cells | 2.11% | release10, `make check-slvt` |
+| grid track share | at most 20% of each of M5 to M7 | 9.32%, 15.69%, 7.98% | release10, `make check-grid-tracks` |
+| bumps | 50 um, VDD and VSS checkerboard | 12 pads of 16 um, 99 feed points | release10, `make check-bumps` |
+| full scan | chains through every scanned flop | 16 chains of 667 or 668 flops, 4096 bits shifted through | release10 final netlist, `make scan-shift` |
+| memory test | March C- on all eight macros through the TAP | status 006, no failure | release10 final netlist, `make mbist-netlist` |
+| known outputs after reset | no control output unknown | all 12 control outputs known, the 5 AXI handshake outputs at 0 through the reset | release10, `make xcheck` |
+| power | reported | 44.1 mW at TT in the `workload` run, 17.2 mW of it the macros | release10, sign-off |
+| power without the register files (release 1.4) | at most 26.6 mW | 26.88 mW, not met (release 1.2: 29.55 mW; best signed-off 26.70 mW in run power8, on the RTL before the repair) | release10, sign-off's `power_mw` less `macro_power_mw` |
+| routed cells (release 1.4) | at most 71,000, hold cells at most 2,464 | 73,075 cells and 3,843 hold cells, not met (run power8: 72,629 and 3,362) | release10, sign-off's `placed_cells`; hold cells counted on the final database |
+| timing models | within 5 ps of the flat block | within 0.05 ps at the specification's driver and load, within 1.3 ps at BUFx3 and 10 fF, at SS and FF; pass. `make model-compare-fault` fails on the model with one hold arc moved 10 ps, as it must | release10, `make model-compare` |
+| sign-off | SIGNOFF PASS and the project's checks | SIGNOFF PASS in the full run inside `make signoff` (29 groups) and in the `--release` run; the project's checks pass | release10 |
 
 ## RTL freeze
 
