@@ -28,7 +28,7 @@ again.
      - 02:57 to 03:19 UTC, exit 0. Full run ``SIGNOFF PASS lsq: 29 passed; not applicable: frozen, antenna,
        rebuilt, levels, faults`` (record 19 of 19 against ``runs/signoff.csv`` of run release9), then
        ``make checks``, ``make xcheck``, ``make scan-shift`` and ``make mbist-netlist``, all passed
-   * - ``signoff run signoff/lsq.toml -j 8 --record`` at 9f7bb86, after the steps above
+   * - ``signoff run signoff/lsq.toml -j 8 --record`` at 4b3fb18, after the steps above
      - 03:21 to 03:42 UTC, exit 0, ``SIGNOFF PASS lsq: 28 passed; not applicable: frozen, antenna,
        rebuilt, levels, faults, record``, its 17 figures written to ``runs/signoff.csv``
    * - ``signoff run signoff/lsq.toml --release -j 6`` at 4b3fb18, beside ``make signoff``
