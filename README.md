@@ -60,6 +60,8 @@ cells and 2,464 hold cells are not met (26.88 mW, 73,075 and 3,843 in release10)
   while one channel waits for the other.
 - The `axi_split` and `removal_reuse` modules drive and sample the ports at fixed times within the
   `clk` cycle, so they hold only for the 1.111 ns period that every bench run uses.
+- Register clock slew at TT is 59.6 ps on release10 against sign-off's 60 ps limit, so a small change
+  of the tree or of the power step's leaf buffers can break it.
 - The four-state run of `make xcheck` from a stopped power-up state forces internal RTL names, so
   renaming them breaks it.
 - `flow/scripts/eco_hold_swap.tcl` and `flow/scripts/eco_swap.tcl` look cells up by their timing names
