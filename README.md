@@ -137,8 +137,8 @@ test, stated in its commit.
 
 CI (`.ci/run`, that is `make ci`) runs in a clean clone with an empty `HOME`. Its global placement
 leaves out the routability passes, which only spread cells against congestion and took 26 rounds on the
-166-step core. At commit 5cbd67f, beside a flow run, it passed in 20 min 26 s, its global placement on the
-164-step core.
+166-step core. At commit 5cbd67f, beside a flow run, it passed in 20 min 26 s, and at commit 9f7bb86,
+beside a sign-off run, in 18 min 30 s, both with global placement on the 164-step core.
 
 Tools: the installed `signoff` command (version 1.6d) is the project's sign-off and is needed for `make test`;
 Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7
